@@ -27,8 +27,11 @@ set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_sl
 
 # The output pads drive the board load, far over their Liberty limit, and a
 # buffer on a pad's outer net would sit across the ring. Those nets stay.
+# Supply ports are left out, so that cells can still be taken off the rails.
 foreach port [get_ports *] {
-  set_dont_touch [get_nets [get_full_name $port]]
+  set net [get_nets [get_full_name $port]]
+  if {[[sta::sta_to_db_net $net] getSigType] in {POWER GROUND}} { continue }
+  set_dont_touch $net
 }
 
 # A rehearsal on a small design names its own table in SKEW_SCHEDULE.
@@ -48,6 +51,13 @@ proc nearest_core_point {x y} {
   set y0 [expr {[um [$core yMin]] + 5.0}]
   set y1 [expr {[um [$core yMax]] - 5.0}]
   return [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
+}
+
+# Moves a cell to a point in um; detailed placement legalises it later.
+proc move_cell {cell x y} {
+  set inst [sta::sta_to_db_inst $cell]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
 }
 
 # Drop a clock buffer left without loads, and any driver that it leaves bare.
@@ -117,8 +127,10 @@ proc build_tap {name sinks source} {
     set points {}
     foreach leaf $leaves { lappend points [lrange $leaf 1 2] }
     lassign [centroid $points] x y
+    # A root with more than two leaves drives a wide net: on out_clk, six
+    # leaves 600 um apart loaded a buf_8 with 0.3 pF.
     set top ${name}_root
-    set net [add_buffer $top sg13g2_buf_8 $x $y]
+    set net [add_buffer $top [expr {[llength $leaves] > 2 ? "sg13g2_buf_16" : "sg13g2_buf_8"}] $x $y]
     foreach leaf $leaves { connect_pin $net [get_pins [lindex $leaf 0]/A] }
   }
 
@@ -189,8 +201,17 @@ set_dont_touch $root
 # The divider's output is the root of out_clk. As the smallest scan flop with
 # the recorder and scan loads on it, it took 1.3 ns through to the mux output,
 # so the flop is upsized and its data loads go behind a buffer of their own.
+# The placer left the divider 520 um from the mux, and the two wires took
+# 0.6 ns. Divider and mux move to the middle of the out_clk sinks, side by
+# side, so that both drive short wires and the out_clk tree starts there.
 set divider [trace_driver [get_pins *u_out_mux.u_mux/A0]]
 replace_cell $divider sg13g2_sdfrbpq_2
+set out_mux [get_cells -of_objects [get_pins *u_out_mux.u_mux/A0]]
+set out_sinks [all_registers -rise_clock out_clk -clock_pins]
+lassign [centroid [lmap pin $out_sinks {pin_xy $pin}]] x y
+move_cell $out_mux $x $y
+move_cell $divider $x [expr {$y + 3.78}]
+puts [format "Divider and out_clk mux placed at %.1f %.1f, the middle of %d out_clk sinks" $x $y [llength $out_sinks]]
 set divider_net [get_nets -of_objects [get_pins *u_out_mux.u_mux/A0]]
 set data_loads [get_pins -of_objects $divider_net -filter "direction == input"]
 set data_loads [lsearch -all -inline -not $data_loads [get_pins *u_out_mux.u_mux/A0]]
@@ -209,13 +230,34 @@ foreach port [get_ports -filter "direction == input"] {
   }
 }
 
+# CLOCK GATES AT THEIR REGISTERS
+# The placer keeps each clock gate by its enable logic. The gate's weak
+# output then drove a long wire to the root of its branch (0.8 ns of slew
+# after routing), so each gate moves to the middle of its registers.
+foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *] {
+  set pins [register_clock_pins [trace_loads [get_pins -of_objects $cell -filter "direction == output"]]]
+  if {[llength $pins] == 0} { continue }
+  lassign [centroid [lmap pin $pins {pin_xy $pin}]] x y
+  move_cell $cell $x $y
+}
+detailed_placement
+# The two stay where they were legalised: later legalisation around the new
+# clock buffers had pushed the mux 200 um away again.
+foreach cell [list $divider $out_mux] {
+  [sta::sta_to_db_inst $cell] setPlacementStatus FIRM
+  puts [format "%s legalised at %.1f %.1f" [get_full_name $cell] {*}[pin_xy [get_pins -of_objects $cell -filter "direction == output"]]]
+}
+
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too. Non-default rules on the
 # tree stop repair_timing later (ODB-0445), so the tree is built without them.
+# Repeaters every 400 um rather than 200 took the smp_clk sinks from 2.67 to
+# 2.30 ns and out_clk from 2.95 to 2.90 ns after the tree at the slow corner,
+# with the same skew after levelling (0.35 ns, estimated wires).
 repair_clock_inverters
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -apply_ndr none -repair_clock_nets
+  -distance_between_buffers 400 -apply_ndr none -repair_clock_nets
 
 # The tree builder left the root nets of some gated branches with 32 loads,
 # against the kit's limit of 8, so those nets are split as well.
@@ -403,6 +445,15 @@ foreach row $skew_schedule {
   lassign $row group edge target fast_target query reason
   puts [format "Schedule %-8s target %.3f ns, arrival %.3f ns" $group $target \
     [mean_arrival [schedule_sinks $query] smp_clk $edge]]
+}
+foreach clock {smp_clk out_clk} {
+  set arrivals [lmap pin [unscheduled $clock] {clock_arrival $pin $clock rise slow}]
+  set arrivals [lsort -real $arrivals]
+  set sum 0.0
+  foreach value $arrivals { set sum [expr {$sum + $value}] }
+  puts [format "Tree %s: %d sinks, arrival %.3f to %.3f ns, mean %.3f ns, skew %.3f ns (estimated wires)" \
+    $clock [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
+    [expr {$sum / [llength $arrivals]}] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

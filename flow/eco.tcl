@@ -22,8 +22,11 @@ set ::clock_tree_built 1
 set ::env(SCAN_EN_FREE) 1
 read_sdc $flow/constraints/func.sdc
 set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# Supply ports are left out, so that cells can still be taken off the rails.
 foreach port [get_ports *] {
-  set_dont_touch [get_nets [get_full_name $port]]
+  set net [get_nets [get_full_name $port]]
+  if {[[sta::sta_to_db_net $net] getSigType] in {POWER GROUND}} { continue }
+  set_dont_touch $net
 }
 
 # With both corners loaded, the latency of a forwarded clock mixes them, so
@@ -57,6 +60,27 @@ proc read_parasitics {} {
   }
 }
 read_parasitics
+
+# SLEW AND CAPACITANCE ON EXTRACTED WIRES
+# Routes around the SRAMs came out two to three times their placed length,
+# so pins over the slew or capacitance limit are read from the extracted
+# wires. The net of each such pin gets a strong buffer beside its driver,
+# which then drives only that buffer's input. Pad nets stay as they are.
+proc electrical_violators {} {
+  set file $::eco/violators.txt
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $file
+  set handle [open $file]
+  set pins {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line all pin]} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+set violators [electrical_violators]
+puts "ECO: [llength $violators] pins over the slew or capacitance limit on extracted wires"
 
 # SCHEDULE TRIM
 # The tree was tuned on estimated wires, and routed taps came out up to
@@ -106,6 +130,7 @@ if {[llength $trims] == 0 && $crowded == 0 && $electrical == 0 && $setup >= 0.0 
 
 # REPAIR
 # Cells in place stay locked, so that only new and resized cells move.
+set strong {}
 set block [ord::get_db_block]
 remove_fillers
 set before {}
@@ -144,6 +169,24 @@ foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+set strengthened 0
+# Each net with a pin over its limit gets its buffer now.
+foreach name $violators {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} { continue }
+  set net [get_nets -of_objects $pin]
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net isSpecial] || [$db_net getSigType] eq "CLOCK"} { continue }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq "" || [string match sg13g2_IOPad* [get_property [get_cells -of_objects $driver] ref_name]]} { continue }
+  if {[dict exists $::strong [get_full_name $net]]} { continue }
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_drive \
+    -net_name eco_drive -location [pin_xy $driver]]
+  dict set ::strong [get_full_name $net] $buffer
+  incr strengthened
+}
+puts "ECO: $strengthened nets over the slew or capacitance limit on extracted wires get a strong buffer"
 
 # Slew and capacitance left after routing are repaired on estimated wires.
 # On the extracted ones repair_design stopped at RSZ-0074, for it found no

@@ -44,9 +44,12 @@ exec strm2gds $build/8_final.def $gds/core.gds --lefdef-no-implicit-lef \
 # SEAL RING AND BOND PADS
 set ::env(PDK) ihp-sg13g2
 set ::env(KLAYOUT_PATH) $tech
+# The kit's seal ring cell lays its width along y: asked for 3,075 x 2,420
+# it drew 2,420 x 3,075, across the east pads. The two are passed swapped,
+# and the assembly stops unless the ring's outline is the die's.
 set die [$block getDieArea]
-exec klayout -n sg13g2 -zz -r $tech/tech/scripts/sealring.py -rd width=[um [$die dx]] \
-  -rd height=[um [$die dy]] -rd output=$gds/sealring.gds >@ stdout 2>@ stderr
+exec klayout -n sg13g2 -zz -r $tech/tech/scripts/sealring.py -rd width=[um [$die dy]] \
+  -rd height=[um [$die dx]] -rd output=$gds/sealring.gds >@ stdout 2>@ stderr
 exec klayout -n sg13g2 -zz -r $tech/tech/scripts/bondpad.py -rd diameter=70.0 -rd shape=square \
   -rd output=$gds/bondpad.gds >@ stdout 2>@ stderr
 
@@ -95,6 +98,10 @@ def flat(path):
 
 
 other, cell = flat(sealring_gds)
+ring = cell.dbbox()
+if abs(ring.left) > 0.001 or abs(ring.bottom) > 0.001 or abs(ring.width() - float(die_width)) > 0.001 \
+        or abs(ring.height() - float(die_height)) > 0.001:
+    raise RuntimeError(f"seal ring outline {ring} is not the die, {die_width} x {die_height} um")
 for index in other.layer_indexes():
     top.shapes(layout.layer(other.get_info(index))).insert(cell.shapes(index))
 
@@ -127,6 +134,7 @@ layout.write(output)
 }
 close $file
 exec klayout -b -r $gds/assemble.py -rd core_gds=$gds/core.gds -rd sealring_gds=$gds/sealring.gds \
+  -rd die_width=[um [$die dx]] -rd die_height=[um [$die dy]] \
   -rd bondpad_gds=$gds/bondpad.gds -rd bond_centres=$gds/bond_centres.txt \
   -rd output=$gds/assembled.gds >@ stdout 2>@ stderr
 

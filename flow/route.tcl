@@ -25,8 +25,11 @@ set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_sl
 
 # The output pads drive the board load, far over their Liberty limit, and a
 # buffer on a pad's outer net would sit across the ring. Those nets stay.
+# Supply ports are left out, so that cells can still be taken off the rails.
 foreach port [get_ports *] {
-  set_dont_touch [get_nets [get_full_name $port]]
+  set net [get_nets [get_full_name $port]]
+  if {[[sta::sta_to_db_net $net] getSigType] in {POWER GROUND}} { continue }
+  set_dont_touch $net
 }
 
 # With both corners loaded, the latency of a forwarded clock mixes them, so
@@ -88,8 +91,10 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/6_congestion.rpt -verbose
 
 # TIMING AT GLOBAL ROUTE
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance,
+# so slew and capacitance are repaired here with 20% to spare.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_congestion_design.rpt

@@ -1,19 +1,28 @@
 # SKEW SCHEDULE
 # Targets are clock arrivals in ns from the edge at the smp_clk pin, as timing
 # analysis reports them at each corner. The phase flop takes the falling edge,
-# so its targets count from that edge. They centre the recorder window at the
-# pins between hold at the slow corner and setup at the fast one, which puts
-# the flop ahead of the falling edge at the ordinary sinks, not after it.
+# so its targets count from that edge.
+#
+# The divider and capture groups sit on taps straight from the clock root,
+# and their targets are what those taps give. The divider's offset is the
+# out_clk tree behind it (clock-to-output, test mux and tree, 1.7 ns at the
+# slow corner), since the smp_clk sinks are levelled to the out_clk sinks.
+# The banks sit 0.75 ns ahead of the unscheduled sinks (2.75 ns slow, 1.23
+# ns fast, after the tree), as in the first routed chip, whose read paths
+# met timing so. The phase flop keeps the place against the out_clk sinks
+# (2.86 ns slow, 1.34 ns fast) that centred the recorder window there:
+# 0.10 ns ahead of them at the slow corner and 0.055 ns after them at the
+# fast one.
 #
 #   group    edge  slow  fast  sinks                                   reason
 set skew_schedule {
-  {divider   rise  1.32  0.66  {driver *u_out_mux.u_mux/A0
+  {divider   rise  1.16  0.60  {driver *u_out_mux.u_mux/A0
                                 pins *u_out_mux.u_mux/A1}               {keeps out_clk under 3.5 ns and level with the smp_clk sinks}}
   {capture   rise  1.05  0.42  {loads dig_*}                           {hold at the digitizer pins binds at the slow corner}}
-  {banks     rise  3.05  1.30  {pins *u_state_a.u_macro/A_CLK
+  {banks     rise  2.00  0.92  {pins *u_state_a.u_macro/A_CLK
                                 pins *u_state_b.u_macro/A_CLK
                                 pins *u_predicts.u_macro/A_CLK}         {read access and the wire to the first register}}
-  {phase     fall  3.80  1.65  {driver *u_pad_e_rec_clk.u_io/c2p}       {places the rec_clk edges inside the recorder window}}
+  {phase     fall  2.76  1.39  {driver *u_pad_e_rec_clk.u_io/c2p}       {places the rec_clk edges inside the recorder window}}
 }
 
 set schedule_tolerance 0.150

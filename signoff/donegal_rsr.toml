@@ -11,7 +11,7 @@ stage = "8_final"
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/$stage.odb"
-gds = "build/flow/8_final.gds"
+gds = "build/flow/$stage.gds"
 
 # PAD LIBRARIES
 [[corner]]
