@@ -109,7 +109,9 @@ ci: unit place check-floorplan check-floorplan-bad xprop-rtl xprop-bad
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb --out build/signoff/early
 
 # SIGN-OFF
-signoff: gds back-checks check-floorplan xprop scan-shift
+# The scan shift runs on the final netlist, with its tree and hold buffers.
+signoff: gds views back-checks check-floorplan xprop
+	$(MAKE) scan-shift SCAN_DB=$(BUILD)/8_final.odb
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/donegal_rsr
 
 # Clock tree, routing and finishing

@@ -768,7 +768,10 @@ the slow and fast corners (1.32 V, -40 C), in both modes.
 Status
 ------
 
-RTL freeze is not yet declared. Until it is, the sizes in this document that
-are marked as estimates rest on the unit cell estimates, the LEF sizes and
-the kit's Liberty views, and the floorplan and placement runs replace them
-with measured values.
+RTL freeze is declared at commit 6030c18, the last commit that changed
+``rtl/``. The routed chip and its sign-off runs called for changes to the
+flow scripts only (runs/final1/record.rst). From the freeze on, a change to
+``rtl/`` needs a reason from a report, a review finding or a failing test,
+and is recorded in ``runs/`` with that reason. The sizes in this document
+that are marked as estimates rest on the unit cell estimates, the LEF sizes
+and the kit's Liberty views; the run records give the measured values.

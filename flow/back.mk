@@ -1,4 +1,4 @@
-.PHONY: cts route eco finish gds back-checks clock-report clock-report-bad hold-buffers \
+.PHONY: cts route eco finish gds views back-checks clock-report clock-report-bad hold-buffers \
   hold-buffers-bad tm2-spacing tm2-spacing-bad
 
 cts: $(BUILD)/5_cts.odb
@@ -37,6 +37,11 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco
 $(BUILD)/8_final.odb $(BUILD)/8_final.gds &: $(STAMPS)/finish
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/8_finish.log flow/finish.tcl
+
+# HAND-OFF VIEWS
+# Netlist, GDS, abstract LEF, SPEF and Liberty at each corner, and the SDCs.
+views: $(BUILD)/8_final.odb
+	FLOW_BUILD=$(BUILD) flow/views.sh
 
 # CHECKS
 back-checks: clock-report clock-report-bad hold-buffers hold-buffers-bad tm2-spacing tm2-spacing-bad

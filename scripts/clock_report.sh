@@ -23,8 +23,12 @@ fi
 # The extraction rules are nominal, so each corner takes the kit's spread of
 # wire capacitance, as sign-off does.
 status=0
-for corner in slow fast; do
-  scale=$([ $corner = slow ] && echo 1.12 || echo 0.88)
+for corner in slow typ fast; do
+  case $corner in
+    slow) scale=1.12 ;;
+    typ) scale=1 ;;
+    fast) scale=0.88 ;;
+  esac
   sed "s/^\*C_UNIT 1 PF/*C_UNIT $scale PF/" "$output/nominal.spef" > "$output/$corner.spef"
   for mode in func shift; do
     if ! CORNER=$corner MODE=$mode DATABASE=$database SPEF=$output/$corner.spef \

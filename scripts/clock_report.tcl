@@ -6,6 +6,7 @@ set mode $::env(MODE)
 # LIBERTY
 set views {
   slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
   fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 }
 lassign [dict get $views $corner] cells pads memories
@@ -92,7 +93,11 @@ foreach row $skew_schedule {
   lassign $row group edge slow_target fast_target query reason
   set sinks [schedule_sinks $query]
   lappend scheduled {*}$sinks
-  lappend groups [list $group $edge [expr {$corner eq "slow" ? $slow_target : $fast_target}] $sinks $reason]
+  # The plan states targets at the slow and fast corners. At the typical
+  # corner the arrival and the offset are reported, and only the offset is
+  # judged.
+  set target [dict get [dict create slow $slow_target fast $fast_target typ ""] $corner]
+  lappend groups [list $group $edge $target $sinks $reason]
 }
 
 # The clock pin of a clock gate is no sink, its registers are.
@@ -163,8 +168,14 @@ foreach entry $groups {
     lappend arrivals $arrival
   }
   lassign [stats $arrivals] minimum mean maximum
-  set error [expr {abs($maximum - $target) > abs($minimum - $target) ? $maximum - $target : $minimum - $target}]
   set offset [expr {$mean - $reference($edge)}]
+  if {$target eq ""} {
+    puts [format "%-9s %-5s %5d %8s %8.3f %8.3f %8s %+8.3f %s" $group $edge [llength $sinks] none \
+      $minimum $maximum none $offset [judge [expr {abs($offset) <= $schedule_offset_limit}]]]
+    puts "          $reason"
+    continue
+  }
+  set error [expr {abs($maximum - $target) > abs($minimum - $target) ? $maximum - $target : $minimum - $target}]
   puts [format "%-9s %-5s %5d %8.3f %8.3f %8.3f %+8.3f %+8.3f %s %s" $group $edge [llength $sinks] $target \
     $minimum $maximum $error $offset [judge [expr {abs($error) <= $schedule_tolerance}]] \
     [judge [expr {abs($offset) <= $schedule_offset_limit}]]]

@@ -22,6 +22,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {$cell_area == 0.0} { error "no standard cells in $::env(DATABASE)" }
 
+# UTILIZATION
+# Standard cells and macros over the core area, as the flow's reports and the
+# specification's 56% count it; fill cells are not counted.
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
+}
+
 # REPORT
 set share [expr {100.0 * $hold_area / $cell_area}]
 puts "Hold buffers in [file tail $::env(DATABASE)]"
@@ -35,6 +47,8 @@ puts [format "Hold buffers         %10d" $hold_count]
 puts [format "Hold-buffer area     %10.0f um2" $hold_area]
 puts [format "Standard-cell area   %10.0f um2" $cell_area]
 puts [format "Share                %10.2f %%, limit %.1f %%" $share $limit]
+puts [format "Core utilization     %10.1f %% (%.0f um2 of cells and macros in %.0f um2 of core)" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {$cell_area + $macro_area}] $core_area]
 if {$share >= $limit} {
   puts "Hold buffers: over the limit"
   exit 1
