@@ -17,7 +17,7 @@ $(STAMPS)/route: flow/route.tcl flow/layers.tcl $(CONSTRAINTS) $(BUILD)/5_cts.od
 $(STAMPS)/eco: flow/eco.tcl flow/skew_schedule.tcl flow/layers.tcl $(CONSTRAINTS) $(BUILD)/6_route.odb FORCE
 	$(stamp)
 
-$(STAMPS)/finish: flow/finish.tcl $(BUILD)/7_eco.odb FORCE
+$(STAMPS)/finish: flow/finish.tcl flow/metal_fill.py $(BUILD)/7_eco.odb FORCE
 	$(stamp)
 
 # STAGES

@@ -157,7 +157,30 @@ foreach trim $trims {
 repair_timing -setup -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
 
-# Clock nets over the fanout limit of 8
+# Clock nets over the fanout limit of 8. On the routed database,
+# make_instance in the tree stage's fanout_tree crashed (signal 11 in
+# sta::dbNetwork::libertyCell), so the groups of eight go behind buffers
+# that insert_buffer makes.
+proc fanout_tree {net name} {
+  set level 0
+  while {[llength [set loads [get_pins -of_objects $net -filter "direction == input"]]] > 8} {
+    set entries {}
+    foreach pin $loads {
+      lassign [pin_xy $pin] x y
+      set band [expr {int($y / 40.0)}]
+      lappend entries [list $pin [expr {$band % 2 ? -$x : $x}] $band $x $y]
+    }
+    set entries [lsort -real -index 1 $entries]
+    set entries [lsort -integer -index 2 $entries]
+    incr level
+    for {set i 0} {$i < [llength $entries]} {incr i 8} {
+      set group [lrange $entries $i [expr {$i + 7}]]
+      lassign [centroid [lmap entry $group {lrange $entry 3 4}]] x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap entry $group {lindex $entry 0}] \
+        -buffer_name ${name}_${level} -net_name ${name}_${level} -location [list $x $y]
+    }
+  }
+}
 split_clock_nets
 
 # Hold repair can leave a few endpoints, and it does not touch the removal

@@ -17,6 +17,49 @@ foreach inst [$block getInsts] {
 if {$spacers == 0} { error "no filler cells in 7_eco.odb" }
 check_placement
 
+# BOND PADS
+# The flow platform's 70 um bond pad goes into the database, one on the outer
+# edge of each pad cell, centred on it, and joined to the pad's net. Drawn in
+# the GDS alone, a bond pad counts as the project's own, and the pad cells'
+# short exit metal then breaks Pad.fR on every pad.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/bondpad_70x70.lef
+set bond_master [[ord::get_db] findMaster bondpad_70x70]
+set die [$block getDieArea]
+set supplies {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS}
+set bonds 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_IOPad* $master]} { continue }
+  set box [$inst getBBox]
+  set size [ord::microns_to_dbu 70.0]
+  set x [expr {([$box xMin] + [$box xMax] - $size) / 2}]
+  set y [expr {([$box yMin] + [$box yMax] - $size) / 2}]
+  set gaps [list [expr {[$box xMin] - [$die xMin]}] [expr {[$die xMax] - [$box xMax]}] \
+    [expr {[$box yMin] - [$die yMin]}] [expr {[$die yMax] - [$box yMax]}]]
+  switch [lsearch -exact $gaps [lindex [lsort -integer $gaps] 0]] {
+    0 { set x [expr {[$box xMin] - $size}] }
+    1 { set x [$box xMax] }
+    2 { set y [expr {[$box yMin] - $size}] }
+    3 { set y [$box yMax] }
+  }
+  set iterm [$inst findITerm pad]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set net [$iterm getNet]
+  } elseif {[dict exists $supplies $master]} {
+    set net [$block findNet [dict get $supplies $master]]
+  } else {
+    error "no net for the bond pad of [$inst getName]"
+  }
+  set bond [odb::dbInst_create $block $bond_master bond_[$inst getName]]
+  $bond setLocation $x $y
+  $bond setPlacementStatus FIRM
+  $net setDoNotTouch 0
+  [$bond findITerm pad] connect $net
+  incr bonds
+}
+puts "Placed $bonds bond pads"
+
 # DATABASE VIEWS
 write_db $build/8_final.odb
 write_def $build/8_final.def
@@ -32,7 +75,9 @@ foreach inst [$block getInsts] {
 }
 set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $kit/sg13g2_io/lef/sg13g2_io.lef]
-set layouts [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds $kit/sg13g2_io/gds/sg13g2_io.gds]
+lappend lefs $platform/lef/bondpad_70x70.lef
+set layouts [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds $kit/sg13g2_io/gds/sg13g2_io.gds \
+  $platform/gds/bondpad_70x70.gds]
 foreach sram [lsort -unique $masters] {
   lappend lefs $kit/sg13g2_sram/lef/$sram.lef
   lappend layouts $kit/sg13g2_sram/gds/$sram.gds
@@ -41,44 +86,23 @@ exec strm2gds $build/8_final.def $gds/core.gds --lefdef-no-implicit-lef \
   --lefdef-lefs=[join $lefs ,] --lefdef-lef-layouts=[join $layouts ,] \
   --lefdef-macro-resolution-mode=2 --lefdef-map=$tech/tech/sg13g2.map >@ stdout 2>@ stderr
 
-# SEAL RING AND BOND PADS
+# SEAL RING
 set ::env(PDK) ihp-sg13g2
 set ::env(KLAYOUT_PATH) $tech
 # The kit's seal ring cell lays its width along y: asked for 3,075 x 2,420
 # it drew 2,420 x 3,075, across the east pads. The two are passed swapped,
 # and the assembly stops unless the ring's outline is the die's.
-set die [$block getDieArea]
 exec klayout -n sg13g2 -zz -r $tech/tech/scripts/sealring.py -rd width=[um [$die dy]] \
   -rd height=[um [$die dx]] -rd output=$gds/sealring.gds >@ stdout 2>@ stderr
-exec klayout -n sg13g2 -zz -r $tech/tech/scripts/bondpad.py -rd diameter=70.0 -rd shape=square \
-  -rd output=$gds/bondpad.gds >@ stdout 2>@ stderr
-
-# Each bond pad abuts the outer edge of its pad cell, centred on the pad pin.
-set file [open $gds/bond_centres.txt w]
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} { continue }
-  set box [$inst getBBox]
-  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
-  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
-  set gaps [list \
-    [expr {[um [$box xMin]] - [um [$die xMin]]}] [expr {[um [$die xMax]] - [um [$box xMax]]}] \
-    [expr {[um [$box yMin]] - [um [$die yMin]]}] [expr {[um [$die yMax]] - [um [$box yMax]]}]]
-  set side [lsearch -exact $gaps [lindex [lsort -real $gaps] 0]]
-  switch $side {
-    0 { set x [expr {[um [$box xMin]] - 35.0}] }
-    1 { set x [expr {[um [$box xMax]] + 35.0}] }
-    2 { set y [expr {[um [$box yMin]] - 35.0}] }
-    3 { set y [expr {[um [$box yMax]] + 35.0}] }
-  }
-  puts $file [format "%.3f %.3f" $x $y]
-}
-close $file
 
 # ASSEMBLY AND FRONT-END FILL
 # The kit's Activ and GatPoly filler had not ended after half an hour on a
-# die of this size, so those two layers are filled here in one pass. A 10 x
-# 7.6 um tile holds two 4.0 um Activ squares and two 4.2 x 1.4 um GatPoly
-# bars, spaced as the fill rules ask, wherever no cell sits.
+# die of this size, so those two layers are filled here in one pass,
+# wherever no cell sits. A 10 x 7.6 um tile holds two 4.0 x 3.6 um Activ
+# squares and two 4.1 x 3.0 um GatPoly bars 0.4 um above them. The fill
+# rules space GatPoly fill from drawn Activ and GatPoly only (GFil.d), and
+# the bars stand 0.9 um apart (GFil.c asks 0.8). With 4.2 x 1.4 um bars the
+# die held 13.7% GatPoly against the 15% of GFil.g.
 set file [open $gds/assemble.py w]
 puts $file {
 import klayout.db as db
@@ -105,14 +129,6 @@ if abs(ring.left) > 0.001 or abs(ring.bottom) > 0.001 or abs(ring.width() - floa
 for index in other.layer_indexes():
     top.shapes(layout.layer(other.get_info(index))).insert(cell.shapes(index))
 
-other, cell = flat(bondpad_gds)
-with open(bond_centres) as file:
-    centres = [[float(value) for value in line.split()] for line in file if line.strip()]
-for x, y in centres:
-    move = db.Trans(db.Vector(round(x / dbu), round(y / dbu)))
-    for index in other.layer_indexes():
-        top.shapes(layout.layer(other.get_info(index))).insert(cell.shapes(index), move)
-
 outlines = db.Region()
 for inst in top.each_inst():
     outlines.insert(inst.bbox())
@@ -125,9 +141,9 @@ tile = layout.create_cell("front_end_fill")
 activ = layout.layer(1, 22)
 poly = layout.layer(5, 22)
 for x in (0.5, 5.5):
-    tile.shapes(activ).insert(db.DBox(x, 0.5, x + 4.0, 4.5))
-for x in (0.4, 5.4):
-    tile.shapes(poly).insert(db.DBox(x, 5.6, x + 4.2, 7.0))
+    tile.shapes(activ).insert(db.DBox(x, 0.5, x + 4.0, 4.1))
+for x in (0.45, 5.45):
+    tile.shapes(poly).insert(db.DBox(x, 4.5, x + 4.1, 7.5))
 top.fill_region(free, tile.cell_index(), db.Box(0, 0, round(10.0 / dbu), round(7.6 / dbu)), db.Point(0, 0))
 print(f"front-end fill over {free.area() * dbu * dbu / 1e6:.3f} mm2")
 layout.write(output)
@@ -135,10 +151,13 @@ layout.write(output)
 close $file
 exec klayout -b -r $gds/assemble.py -rd core_gds=$gds/core.gds -rd sealring_gds=$gds/sealring.gds \
   -rd die_width=[um [$die dx]] -rd die_height=[um [$die dy]] \
-  -rd bondpad_gds=$gds/bondpad.gds -rd bond_centres=$gds/bond_centres.txt \
   -rd output=$gds/assembled.gds >@ stdout 2>@ stderr
 
 # METAL FILL
-# The kit's filler for Metal1 to TopMetal2, which fills inside the seal ring.
-exec klayout -n sg13g2 -zz -r $tech/tech/scripts/filler.py -rd output_file=$build/8_final.gds \
+# The kit's filler for Metal1 to TopMetal2, which fills inside the seal ring,
+# and a second pass on Metal1 to Metal5 for the windows of the core that it
+# leaves under the density rules.
+exec klayout -n sg13g2 -zz -r $tech/tech/scripts/filler.py -rd output_file=$gds/filled.gds \
   -rd no_activ $gds/assembled.gds >@ stdout 2>@ stderr
+exec klayout -b -r [file dirname [info script]]/metal_fill.py -rd input=$gds/filled.gds \
+  -rd output=$build/8_final.gds >@ stdout 2>@ stderr
