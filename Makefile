@@ -110,9 +110,10 @@ ci: unit place check-floorplan check-floorplan-bad xprop-rtl xprop-bad
 
 # SIGN-OFF
 # The scan shift runs on the final netlist, with its tree and hold buffers.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: gds views back-checks check-floorplan xprop
 	$(MAKE) scan-shift SCAN_DB=$(BUILD)/8_final.odb
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/donegal_rsr
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/donegal_rsr
 
 # Clock tree, routing and finishing
 include flow/back.mk

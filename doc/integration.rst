@@ -140,17 +140,13 @@ up to 25 MHz, all resets are held inactive, and the four chains run from
 ``scan_in[3:0]`` to ``scan_out[3:0]``. Outside test mode ``scan_out`` is
 held low, so the pins may be left open on a board without a tester.
 
-Not yet verified
-----------------
+Verification status
+-------------------
 
-RTL freeze is not yet declared. The following have not been shown by a run:
-
-- throughput and loss-free operation at the full workload,
-- the behaviour after each reset and during a long recorder stall,
-- SPI access at 25 MHz, including the first frame after a reset,
-- timing at the pins, which rests on the kit's pad views and the
-  specification's estimates until sign-off timing runs on the routed chip,
-- the power grid and its IR drop, and the scan chains.
-
-The design review table lists the run that will cover each of these and its
-status.
+RTL freeze is declared at commit 6030c18. The top-level bench shows the full
+workload without loss, each reset alone and in mid-traffic, a recorder stall
+and SPI access at 25 MHz including the first frame after a reset
+(``doc/design_review.rst`` names the run for each finding). Timing at the
+pins, the power grid and its static IR drop, and the scan chains are judged
+on the routed chip; the README lists what the latest sign-off run passed and
+what is still open, with the run that gave each figure.

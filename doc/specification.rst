@@ -659,6 +659,42 @@ against the hold-buffer budget. The capture flops and the ``rec_clk`` phase
 flop are registers clocked apart for pin timing, and the sign-off
 configuration lists them as such.
 
+The targets as built stand in ``flow/skew_schedule.tcl``. They are
+arrivals from the pad, at the slow and fast corners, set from the tree of the
+routed chip (runs/final1/record.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slow corner
+     - Fast corner
+     - How the target was set
+   * - divider and test mux input
+     - 1.16 ns
+     - 0.60 ns
+     - what a tap straight from the clock root gives; the out_clk tree behind
+       the divider takes 1.7 ns at the slow corner
+   * - capture flops
+     - 1.05 ns
+     - 0.42 ns
+     - the hold bound at the pins, as above
+   * - state and predicts banks
+     - 2.00 ns
+     - 0.92 ns
+     - 0.75 ns ahead of the unscheduled sinks at the slow corner
+   * - ``rec_clk`` phase flop (falling edge)
+     - 2.76 ns
+     - 1.39 ns
+     - 0.10 ns ahead of the out_clk sinks at the slow corner and 0.055 ns
+       after them at the fast one, where the recorder window was centred
+
+The unscheduled sinks landed at about 2.75 ns (slow) and 1.23 ns (fast)
+after the tree, so the phase flop sits ahead of the falling edge at the
+ordinary sinks rather than the +1.0 ns first estimated: the forwarded clock's
+pad and the output pads' delays set its place, and the recorder window
+judges it at the pins.
+
 A script of the flow checks each corner of the routed database. It reports the
 insertion and skew of the unscheduled sinks in each domain, and for each
 offset group its reason, target and achieved arrival.

@@ -157,31 +157,61 @@ foreach trim $trims {
 repair_timing -setup -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
 
-# Clock nets over the fanout limit of 8. On the routed database,
-# make_instance in the tree stage's fanout_tree crashed (signal 11 in
-# sta::dbNetwork::libertyCell), so the groups of eight go behind buffers
-# that insert_buffer makes.
-proc fanout_tree {net name} {
-  set level 0
-  while {[llength [set loads [get_pins -of_objects $net -filter "direction == input"]]] > 8} {
+# CLOCK NETS OVER THE FANOUT LIMIT OF 8
+# The tree stage left the root of the late clock gates' tap with nine
+# leaves. Split behind a new sg13g2_buf_4, eight of them came 0.76 ns late
+# and 598 hold checks failed, so a buffer that drives too many loads is
+# copied instead: each copy sits beside it on the same input net and takes
+# up to eight loads, and no load gets another stage. The original net keeps
+# its wires to the loads that moved, so it is routed afresh too.
+set rewired {}
+proc clone_crowded_drivers {} {
+  global block rewired
+  set count 0
+  foreach db_net [sta::find_all_clk_nets] {
+    if {[$db_net isSpecial] || [llength [$db_net getITerms]] <= 9} { continue }
+    set driver ""
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      error "ECO: clock net [$db_net getName] has [llength $loads] loads and no buffer to copy"
+    }
+    set inst [$driver getInst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    }
     set entries {}
-    foreach pin $loads {
-      lassign [pin_xy $pin] x y
-      set band [expr {int($y / 40.0)}]
-      lappend entries [list $pin [expr {$band % 2 ? -$x : $x}] $band $x $y]
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend entries [list $iterm $x $y]
     }
-    set entries [lsort -real -index 1 $entries]
-    set entries [lsort -integer -index 2 $entries]
-    incr level
-    for {set i 0} {$i < [llength $entries]} {incr i 8} {
-      set group [lrange $entries $i [expr {$i + 7}]]
-      lassign [centroid [lmap entry $group {lrange $entry 3 4}]] x y
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap entry $group {lindex $entry 0}] \
-        -buffer_name ${name}_${level} -net_name ${name}_${level} -location [list $x $y]
+    set entries [lsort -integer -index 1 $entries]
+    set groups [expr {([llength $entries] + 7) / 8}]
+    set size [expr {([llength $entries] + $groups - 1) / $groups}]
+    for {set g 1} {$g < $groups} {incr g} {
+      set name [$inst getName]_copy$g
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      $copy setLocation {*}[$inst getLocation]
+      $copy setPlacementStatus PLACED
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      foreach iterm [$copy getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $input } elseif {[$iterm isOutputSignal]} { $iterm connect $net }
+      }
+      foreach entry [lrange $entries [expr {$g * $size}] [expr {($g + 1) * $size - 1}]] {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr count
     }
+    lappend rewired $db_net
   }
+  return $count
 }
-split_clock_nets
+puts "ECO: [clone_crowded_drivers] clock buffers copied to keep clock nets to 8 loads"
 
 # Hold repair can leave a few endpoints, and it does not touch the removal
 # checks of asynchronous resets. A delay cell goes in front of each.
@@ -196,8 +226,9 @@ report_worst_slack -min -digits 3
 set strengthened 0
 # Each net with a pin over its limit gets its buffer now.
 foreach name $violators {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {$pin eq ""} { continue }
+  # An exact lookup: a pattern with escaped brackets missed the SRAMs' bus pins.
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} { error "ECO: no pin $name" }
   set net [get_nets -of_objects $pin]
   set db_net [sta::sta_to_db_net $net]
   if {[$db_net isSpecial] || [$db_net getSigType] eq "CLOCK"} { continue }
@@ -239,6 +270,7 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
+foreach net $rewired { dict set touched [$net getName] $net }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
