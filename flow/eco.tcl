@@ -84,24 +84,14 @@ puts "ECO: [llength $violators] pins over the slew or capacitance limit on extra
 
 # SCHEDULE TRIM
 # The tree was tuned on estimated wires, and routed taps came out up to
-# 0.25 ns early. A group early at the slow corner gets delay in front of the
-# chain of cells that feeds it: from a sink up through cells of its group
-# and through single-load nets, to the first shared net.
+# 0.25 ns early. A group early at the slow corner gets delay in front of
+# each of its sinks (below, after the repair set-up).
 if {[info exists ::env(SKEW_SCHEDULE)]} {
   source $::env(SKEW_SCHEDULE)
 } else {
   source $flow/skew_schedule.tcl
 }
 set refresh_parasitics read_parasitics
-
-proc schedule_entry {pin group} {
-  set net [get_nets -of_objects $pin]
-  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  if {![is_buffer $driver]} { return $pin }
-  if {![string match sched_${group}_* [get_full_name $driver]] && [llength $loads] > 1} { return $pin }
-  return [schedule_entry [get_pins -of_objects $driver -filter "direction == input"] $group]
-}
 
 set trims {}
 foreach row $skew_schedule {
@@ -144,15 +134,51 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# The delay goes in front of each sink, beside it. Put at the top of the
+# group's tap, a delay cell drove the tap's long wire, and the routed groups
+# came 0.2 to 0.28 ns after their targets instead of 0.05 before them.
 foreach trim $trims {
   lassign $trim group edge target sinks
-  set entries {}
-  foreach pin $sinks { dict lappend entries [get_full_name [schedule_entry $pin $group]] $pin }
-  dict for {entry pins} $entries {
-    tune_delay eco_${group}_delay [get_pins $entry] $pins smp_clk $edge $target
+  foreach pin $sinks {
+    tune_delay eco_${group}_delay [list $pin] [list $pin] smp_clk $edge $target
   }
   puts [format "ECO: %s brought to %.3f ns" $group [mean_arrival $sinks smp_clk $edge]]
 }
+
+# Buffers for slew and capacitance go in ahead of the timing repair, so
+# that hold repair sees the faster paths that they make.
+set strengthened 0
+# Each net with a pin over its limit gets its buffer now.
+foreach name $violators {
+  # An exact lookup: a pattern with escaped brackets missed the SRAMs' bus pins.
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} { error "ECO: no pin $name" }
+  set net [get_nets -of_objects $pin]
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net isSpecial] || [$db_net getSigType] eq "CLOCK"} { continue }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq "" || [string match sg13g2_IOPad* [get_property [get_cells -of_objects $driver] ref_name]]} { continue }
+  if {[dict exists $::strong [get_full_name $net]]} { continue }
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_drive \
+    -net_name eco_drive -location [pin_xy $driver]]
+  dict set ::strong [get_full_name $net] $buffer
+  incr strengthened
+}
+puts "ECO: $strengthened nets over the slew or capacitance limit on extracted wires get a strong buffer"
+
+# CLOCK PINS WITH SLOW EDGES
+# Sign-off holds register clock pins to 150 ps of slew at the typical corner.
+# Two pins of the first ECO hung on a branch net of the tree with five leaf
+# buffers and read 361 ps. A register clock pin over 0.22 ns at the slow
+# corner gets a buffer of its own beside it.
+set sharpened 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 0.22} { continue }
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -buffer_name eco_clock_pin \
+    -net_name eco_clock_pin -location [pin_xy $pin]
+  incr sharpened
+}
+puts "ECO: $sharpened register clock pins over 0.22 ns of slew get a buffer"
 
 repair_timing -setup -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
@@ -195,7 +221,7 @@ proc clone_crowded_drivers {} {
       set copy [odb::dbInst_create $block [$inst getMaster] $name]
       $copy setLocation {*}[$inst getLocation]
       $copy setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       $net setSigType CLOCK
       foreach iterm [$copy getITerms] {
         if {[$iterm isInputSignal]} { $iterm connect $input } elseif {[$iterm isOutputSignal]} { $iterm connect $net }
@@ -223,24 +249,6 @@ foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-set strengthened 0
-# Each net with a pin over its limit gets its buffer now.
-foreach name $violators {
-  # An exact lookup: a pattern with escaped brackets missed the SRAMs' bus pins.
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} { error "ECO: no pin $name" }
-  set net [get_nets -of_objects $pin]
-  set db_net [sta::sta_to_db_net $net]
-  if {[$db_net isSpecial] || [$db_net getSigType] eq "CLOCK"} { continue }
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {$driver eq "" || [string match sg13g2_IOPad* [get_property [get_cells -of_objects $driver] ref_name]]} { continue }
-  if {[dict exists $::strong [get_full_name $net]]} { continue }
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_drive \
-    -net_name eco_drive -location [pin_xy $driver]]
-  dict set ::strong [get_full_name $net] $buffer
-  incr strengthened
-}
-puts "ECO: $strengthened nets over the slew or capacitance limit on extracted wires get a strong buffer"
 
 # Slew and capacitance left after routing are repaired on estimated wires.
 # On the extracted ones repair_design stopped at RSZ-0074, for it found no
@@ -277,6 +285,11 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/reports/7_eco_congestion.rpt
 
+# The clock root was held with set_dont_touch since the tree stage, and
+# global_connect leaves such a cell off the rails, so the hold is lifted.
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc $build/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1

@@ -59,7 +59,7 @@ puts ""
 
 # CLOCK-TREE PIN SLEW
 # Every pin on a clock net: tree buffers, gates, muxes and clock pins. The
-# outer pins of the pads face the board and are left out.
+# outer pins of the pads and their bond pads face the board and are left out.
 set limit ""
 set file [open $sdc]
 regexp -line {^\s*set_max_transition\s+([0-9.]+)\s+.*-clock_path} [read $file] line limit
@@ -68,7 +68,8 @@ set worst 0.0
 set worst_pin ""
 foreach net [sta::find_all_clk_nets] {
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isPad] && [[$iterm getMTerm] getName] eq "pad"} { continue }
+    set master [[$iterm getInst] getMaster]
+    if {([$master isPad] || [$master getType] eq "COVER") && [[$iterm getMTerm] getName] eq "pad"} { continue }
     set pin [sta::find_pin [$iterm getName]]
     set slew [get_property $pin slew_max]
     if {$slew > $worst} {
