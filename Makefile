@@ -119,9 +119,13 @@ ci: unit place check-floorplan check-floorplan-bad xprop-rtl xprop-bad
 # SIGN-OFF
 # The scan shift runs on the final netlist, with its tree and hold buffers.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-signoff: gds views back-checks check-floorplan xprop
-	$(MAKE) scan-shift SCAN_DB=$(BUILD)/8_final.odb
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/donegal_rsr
+# Every check runs, and the target fails at the end if any of them failed.
+signoff: gds views
+	status=0; \
+	$(MAKE) -k back-checks check-floorplan xprop || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(BUILD)/8_final.odb || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/donegal_rsr || status=1; \
+	exit $$status
 
 # Clock tree, routing and finishing
 include flow/back.mk

@@ -20,6 +20,7 @@ PIECE = 4.0
 SPACE = 0.6
 WIDTH = 1.0
 NOTCH = 0.5
+FILL_SPACE = 0.42
 
 layout = db.Layout()
 layout.read(input)
@@ -78,6 +79,28 @@ for name, number in METALS.items():
     fill = pieces.sized(um(-WIDTH / 2.0)).sized(um(WIDTH / 2.0))
     fill = fill.sized(um(NOTCH / 2.0)).sized(um(-NOTCH / 2.0)) & pieces
     fill = fill.sized(um(-WIDTH / 2.0)).sized(um(WIDTH / 2.0))
+    # Square sizing leaves necks where two parts meet corner to corner,
+    # 0.42 um wide across the diagonal (MnFil.a1 of the extra rules, 1,685
+    # markers on Metal2 in the first full run), and corner gaps under
+    # 0.42 um (MnFil.b). The markers of the same checks, Euclidean, are cut
+    # out with 0.6 um around them and the pieces opened again; on Metal2 four
+    # rounds took 2,154 markers to 136. Pieces that still carry one are
+    # dropped whole, which leaves none.
+    def markers(shapes):
+        found = shapes.width_check(um(WIDTH), False, db.Metrics.Euclidian).polygons(1)
+        found += shapes.space_check(um(FILL_SPACE), False, db.Metrics.Euclidian).polygons(1)
+        found += shapes.notch_check(um(FILL_SPACE), False, db.Metrics.Euclidian).polygons(1)
+        return found
+    for _ in range(4):
+        bad = markers(fill)
+        if bad.is_empty():
+            break
+        fill = (fill - bad.sized(um(0.6))).sized(um(-WIDTH / 2.0)).sized(um(WIDTH / 2.0))
+    fill = fill.not_interacting(markers(fill).sized(um(0.01)))
+    left = markers(fill).count()
+    if left:
+        raise RuntimeError(f"{name}: {left} places still under MnFil.a1 or MnFil.b")
+
     top.shapes(layout.layer(number, 22)).insert(fill)
     print(f"{name}: {fill.count()} fill pieces, {fill.area() * dbu * dbu / 1e6:.3f} mm2,"
           f" of {free.area() * dbu * dbu / 1e6:.3f} mm2 free")
