@@ -30,10 +30,13 @@ updated as runs land.
      - high
      - The divider and its test mux input form an early scheduled group. The
        out_clk sinks are balanced to the ``smp_clk`` arrival.
-     - Insertion and skew script on the routed database at each corner
-       (planned, not yet run). Sign-off hold on the ``smp_clk`` to out_clk
-       paths at both corners.
-     - not yet run
+     - Clock report on the routed database at each corner
+       (``runs/final2``): out_clk sinks 2.98 ns mean against 2.87 ns for
+       smp_clk at the slow corner, latest sink 3.42 ns, divider offset
+       -1.71 ns. Sign-off hold on the ``smp_clk`` to out_clk paths at all
+       three corners.
+     - run; insertion and offsets met, hold met on these paths (smp_clk skew
+       at the slow corner open, ``runs/final2``)
    * - R2
      - A two-flop ``rst_n`` synchronizer on sck releases only after two sck
        edges, which fall inside the first frame. The first command after
@@ -63,9 +66,10 @@ updated as runs land.
      - The output pad pins are listed as macro pins held to the limits of
        the SDC, which come from the range of the pad tables. The DDR budget
        uses the 10 pF delays.
-     - Sign-off electrical checks and port budgets at both corners (planned,
-       not yet run)
-     - not yet run
+     - Sign-off electrical checks and port budgets at three corners
+       (``runs/final2``)
+     - run; electrical passes, recorder output setup misses by up to 19 ps
+       at the typical and fast corners (open)
    * - R5
      - The digitizer figures read either as a stable window or as output
        delays. Under both readings the early capture clock had been set for
@@ -73,9 +77,10 @@ updated as runs land.
      - high
      - The figures are input delays of 1.0 ns (min) and 5.5 ns (max),
        captured on the next edge. The capture group has a target per corner.
-     - Sign-off port budgets and hold at both corners, skew-schedule report
-       on the routed database (planned, not yet run)
-     - not yet run
+     - Sign-off port budgets and hold at three corners, skew-schedule report
+       on the routed database (``runs/final2``)
+     - run and passed (capture group within 70 ps of target at both
+       corners, digitizer port paths met)
    * - R6
      - Eight tones that dump in the same frame need 32 record words in 16
        cycles against one write a cycle, so 16 words are lost.
@@ -120,8 +125,9 @@ updated as runs land.
        transition of ``smp_clk`` in the SDC. Targets are stated and checked
        per corner.
      - Skew-schedule report at each corner and the recorder port budget
-       (planned, not yet run)
-     - not yet run
+       (``runs/final2``)
+     - run; phase flop 162 ps early at the fast corner and recorder setup
+       short by 19 ps (open: the phase targets move later)
    * - R11
      - Two 1024x32 buffers side by side (1,411 um) do not fit the east half
        of the core, the north row with the record buffer needs 2,154 um, and

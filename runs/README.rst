@@ -75,8 +75,33 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.83
      - about 61,600 with tree and hold buffers
      - ``route/record.rst``
+   * - first routed chip to GDS and sign-off (three ECO rounds)
+     - 6a90b1b (RTL of 0cdab72)
+     - GDS, sign-off timing, DRC, LVS
+     - +0.120 at sign-off (all modes and corners)
+     - 0
+     - +0.026 at sign-off
+     - 0
+     - density and Pad.fR only; LVS passes after the seal ring fix
+     - 3.84
+     - about 60,000
+     - ``final1/record.rst``
+   * - routed chip on the frozen RTL, full sign-off
+     - 549a2fe (RTL of 6030c18)
+     - GDS, full ``signoff run``
+     - met (recorder outputs -0.019 at fast)
+     - 0 on register paths
+     - -0.000039 at fast, one path
+     - 0
+     - 4,253 off-grid fill shapes after the fill fix; LVS passes
+     - 3.86
+     - 60,196 and 2,992 diodes
+     - ``final2/record.rst``
 
 The rec_clk figures are the nine DDR recorder outputs, which cannot be judged
 before the clock tree: with ideal clocks the forwarded clock has no latency,
-so the output pad delay falls on the data side alone. The core area is
-2,307 x 1,659 um, and the die is 3,068 x 2,420 um.
+so the output pad delay falls on the data side alone. The placements of
+commit 6030c18 and before had a core of 2,307 x 1,659 um in a die of
+3,068 x 2,420 um; the first routed chip's die was 3,075 x 2,420 um, and the
+chip of ``final2`` has a core of 2,323.7 x 1,659.4 um in a die of 3,084 x
+2,420 um, as its floorplan stage wrote them.
