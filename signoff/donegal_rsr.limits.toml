@@ -122,3 +122,7 @@ min = 1000
 [[goal]]
 figure = "bench_lost_samples"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 7470000

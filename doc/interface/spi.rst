@@ -63,17 +63,33 @@ Timing
    * - Idle, ``spi_cs_n`` high between frames
      - 40 ns
      -
+   * - Chip select setup, ``spi_cs_n`` falling to the next rising ``spi_sck`` edge
+     - 4 ns
+     - at the pins, 10% of the period
+   * - Chip select hold, a falling ``spi_sck`` edge to ``spi_cs_n`` falling
+     - 16 ns
+     - at the pins, 40% of the period
    * - ``spi_cs_n`` high after ``rst_n`` rises, before the first frame
      - 50 ns
      - see Resets
 
 The input and output windows of ``spi_mosi``, ``spi_cs_n`` and ``spi_miso``
-are given in the port table. The lag is set by writes. A write request rises
-at the 48th rising edge and is copied to ``smp_clk`` within four ``smp_clk``
-edges (40 ns), while half a period and the lag give at least 60 ns before
-``spi_cs_n`` clears it. The idle time lets the ready level of the last frame
-fall, which takes one ``smp_clk`` cycle, before the next frame can sample it.
-The testbench runs every frame at these minimum times.
+are given in the port table. ``spi_cs_n`` is timed like ``spi_mosi``, as an
+input that changes 16 ns (40% of the period) after a falling ``spi_sck``
+edge. Its falling edge releases the clear of the frame logic, which is
+checked as recovery against the next rising edge and as removal against the
+edge before it. This gives the chip select setup and hold above, and
+the lead, lag and idle times keep ``spi_cs_n`` much further from ``spi_sck``
+in every frame. The rising edge clears the frame logic asynchronously and is
+not timed against ``spi_sck``. On ``smp_clk`` the chip select has no timing
+relation and passes a synchronizer.
+
+The lag is set by writes. A write request rises at the 48th rising edge and
+is copied to ``smp_clk`` within four ``smp_clk`` edges (40 ns), while half a
+period and the lag give at least 60 ns before ``spi_cs_n`` clears it. The
+idle time lets the ready level of the last frame fall, which takes one
+``smp_clk`` cycle, before the next frame can sample it. The testbench runs
+every frame at the minimum lead, lag and idle times.
 
 How a frame crosses to smp_clk
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

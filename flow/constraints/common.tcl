@@ -1,11 +1,9 @@
 # ASYNCHRONOUS INPUTS
-# rst_n and rec_ready enter through synchronizers. spi_cs_n clears the SPI
-# frame logic and meets a synchronizer on smp_clk as well, so it has no
-# budget against sck. The host keeps it at least one sck period away from
-# every sck edge. Bound each path from the pin and drop the hold checks.
-# The zero input delay only gives the paths a launch clock, without which the
-# timer lists the synchronizer inputs as unconstrained.
-set asynchronous [get_ports {rst_n rec_ready spi_cs_n}]
+# rst_n and rec_ready enter through synchronizers. Bound each path from the
+# pin and drop the hold checks. The zero input delay only gives the paths a
+# launch clock, without which the timer lists the synchronizer inputs as
+# unconstrained.
+set asynchronous [get_ports {rst_n rec_ready}]
 set_input_delay -clock smp_clk 0.0 $asynchronous
 set_max_delay 10.0 -ignore_clock_latency -from $asynchronous
 set_false_path -hold -from $asynchronous

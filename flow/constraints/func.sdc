@@ -65,11 +65,27 @@ set_output_delay -clock rec_clk -clock_fall -max 4.0 -add_delay $recorder
 
 # SPI
 # Mode 0: the host changes MOSI on the falling edge and samples MISO on the
-# rising one.
-set_input_delay -clock sck -clock_fall -min 16.0 [get_ports spi_mosi]
-set_input_delay -clock sck -clock_fall -max 16.0 [get_ports spi_mosi]
+# rising one. The chip select has the same budget, and the release of the
+# frame logic's clear is timed for recovery and removal against sck.
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock sck -clock_fall -min 16.0 $spi_inputs
+set_input_delay -clock sck -clock_fall -max 16.0 $spi_inputs
 set_output_delay -clock sck -min 0.0 [get_ports spi_miso]
 set_output_delay -clock sck -max 2.0 [get_ports spi_miso]
+
+# CHIP SELECT ON SMP_CLK
+# The chip select also feeds the chip select synchronizer and clears the
+# request synchronizer, both on smp_clk. A second input delay on smp_clk
+# launches these paths, and they are bounded like the other asynchronous
+# inputs. The sck copy is cut at these pins, because its 16 ns input delay
+# would count against the 10 ns bound. The smp_clk copy also reaches the
+# frame logic, where the smp_clk to sck bound above holds it as before.
+set chip_select [get_ports spi_cs_n]
+set synchronizers [get_pins {u_core.u_regs.u_cs_sync.stage1_reg/D u_core.u_regs.u_req_sync.stage1_reg/RESET_B u_core.u_regs.req_sync_reg/RESET_B}]
+set_input_delay -clock smp_clk 0.0 -add_delay $chip_select
+set_false_path -from [get_clocks sck] -to $synchronizers
+set_max_delay 10.0 -ignore_clock_latency -from $chip_select -to $synchronizers
+set_false_path -hold -from $chip_select -to $synchronizers
 
 # SCAN
 set_input_delay -clock smp_clk -min 1.0 [get_ports {scan_in[*]}]

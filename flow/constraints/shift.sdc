@@ -27,6 +27,12 @@ set outputs [get_ports {rec_data[*] rec_frame}]
 set_output_delay -clock smp_clk -min 0.0 $outputs
 set_output_delay -clock smp_clk -max 16.0 $outputs
 
+# test_mode holds the chip select off the frame logic, so it reaches no
+# register in shift. It still takes an input delay, because the timer lists a
+# port without one as unconstrained.
+set_input_delay -clock smp_clk -min 4.0 [get_ports spi_cs_n]
+set_input_delay -clock smp_clk -max 16.0 [get_ports spi_cs_n]
+
 # Falling-edge flops drive these two, so they are taken on the falling edge.
 set outputs [get_ports {rec_clk spi_miso}]
 set_output_delay -clock smp_clk -clock_fall -min 0.0 $outputs
