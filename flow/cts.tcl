@@ -77,8 +77,8 @@ proc prune_buffer {net} {
 }
 
 # Sinks are clustered by at most 8 within about 100 um, each cluster gets a
-# leaf buffer, and a root buffer joins the leaves. A tap far from its source
-# is fed through strong repeaters about 1.5 mm apart. Returns the input pin
+# leaf buffer, and root buffers join the leaves. A tap far from its source
+# is fed through strong repeaters about 1.5 mm apart. Returns the input pins
 # of the tap and, for each leaf, its name and sinks.
 proc build_tap {name sinks source} {
   set remaining {}
@@ -121,23 +121,35 @@ proc build_tap {name sinks source} {
     lappend leaves [list $leaf $x $y $pins]
   }
 
+  # Leaves go eight to a root, split along the wider side of their spread.
+  # A single root with nine leaves 1 mm apart drove 0.53 pF, and the copy
+  # that the fanout limit later forced made its gates 0.18 ns early.
+  set tops {}
   if {[llength $leaves] == 1} {
-    set top [lindex $leaves 0 0]
+    lappend tops [lindex $leaves 0 0]
   } else {
-    set points {}
-    foreach leaf $leaves { lappend points [lrange $leaf 1 2] }
-    lassign [centroid $points] x y
-    # A root with more than two leaves drives a wide net: on out_clk, six
-    # leaves 600 um apart loaded a buf_8 with 0.3 pF.
-    set top ${name}_root
-    set net [add_buffer $top [expr {[llength $leaves] > 2 ? "sg13g2_buf_16" : "sg13g2_buf_8"}] $x $y]
-    foreach leaf $leaves { connect_pin $net [get_pins [lindex $leaf 0]/A] }
+    set xs [lmap leaf $leaves {lindex $leaf 1}]
+    set ys [lmap leaf $leaves {lindex $leaf 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $leaves]
+    set count [expr {int(ceil([llength $leaves] / 8.0))}]
+    set size [expr {int(ceil([llength $leaves] / double($count)))}]
+    for {set i 0} {$i < [llength $sorted]} {incr i $size} {
+      set part [lrange $sorted $i [expr {$i + $size - 1}]]
+      lassign [centroid [lmap leaf $part {lrange $leaf 1 2}]] x y
+      set top ${name}_root[expr {$i / $size + 1}]
+      set net [add_buffer $top [expr {[llength $part] > 2 ? "sg13g2_buf_16" : "sg13g2_buf_8"}] $x $y]
+      foreach leaf $part { connect_pin $net [get_pins [lindex $leaf 0]/A] }
+      lappend tops $top
+    }
   }
 
-  lassign [pin_xy [get_pins $top/A]] x y
+  lassign [centroid [lmap top $tops {pin_xy [get_pins $top/A]}]] x y
   lassign [pin_xy $source] rx ry
   set distance [expr {abs($x - $rx) + abs($y - $ry)}]
   set repeaters [expr {int(ceil($distance / 1500.0)) - 1}]
+  set inputs [lmap top $tops {get_pins $top/A}]
   for {set k $repeaters} {$k >= 1} {incr k -1} {
     set along [expr {$distance * $k / ($repeaters + 1.0)}]
     set step [expr {min($along, abs($x - $rx))}]
@@ -145,11 +157,102 @@ proc build_tap {name sinks source} {
     set rise [expr {$along - $step}]
     set fy [expr {$ry + ($y > $ry ? $rise : -$rise)}]
     set feed ${name}_feed$k
-    connect_pin [add_buffer $feed sg13g2_buf_16 $fx $fy] [get_pins $top/A]
-    set top $feed
+    set net [add_buffer $feed sg13g2_buf_16 $fx $fy]
+    foreach pin $inputs { connect_pin $net $pin }
+    set inputs [list [get_pins $feed/A]]
   }
-  connect_pin [get_nets -of_objects $source] [get_pins $top/A]
-  return [list [get_pins $top/A] [lmap leaf $leaves {list [lindex $leaf 0] [lindex $leaf 3]}]]
+  foreach pin $inputs { connect_pin [get_nets -of_objects $source] $pin }
+  foreach top $tops { route_around_macros [get_nets -of_objects [get_pins $top/X]] }
+  route_around_macros [get_nets -of_objects $source]
+  return [list $inputs [lmap leaf $leaves {list [lindex $leaf 0] [lindex $leaf 3]}]]
+}
+
+# MACRO CROSSINGS
+# The SRAMs block Metal1 to Metal4 and carry Metal5 straps, so a clock wire
+# whose driver and load face each other across one is routed around its end.
+# Under tone_rec such wires came out at 2.5 times their estimate, and their
+# 156 sinks 0.55 ns late. Loads that no L-shaped route reaches past a macro
+# go behind a strong buffer beside the macro's nearer end, so that the
+# estimate follows the route the router takes.
+set macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc crossed_macro {dx dy lx ly} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set inside_x [expr {$dx > $x0 && $dx < $x1 && $lx > $x0 && $lx < $x1}]
+    set inside_y [expr {$dy > $y0 && $dy < $y1 && $ly > $y0 && $ly < $y1}]
+    if {$inside_x && (($dy < $y0 && $ly > $y1) || ($ly < $y0 && $dy > $y1))} { return [list $box vertical] }
+    if {$inside_y && (($dx < $x0 && $lx > $x1) || ($lx < $x0 && $dx > $x1))} { return [list $box horizontal] }
+  }
+  return ""
+}
+
+proc free_point {x y} {
+  global macro_boxes core
+  if {$x < [um [$core xMin]] + 5.0 || $x > [um [$core xMax]] - 5.0} { return 0 }
+  if {$y < [um [$core yMin]] + 5.0 || $y > [um [$core yMax]] - 5.0} { return 0 }
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - 3.0 && $x < $x1 + 3.0 && $y > $y0 - 3.0 && $y < $y1 + 3.0} { return 0 }
+  }
+  return 1
+}
+
+set macro_feeds 0
+proc route_around_macros {net {depth 0}} {
+  global macro_feeds
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq "" || $depth > 3} { return }
+  lassign [pin_xy $driver] dx dy
+  set crossing {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [pin_xy $pin] lx ly
+    set found [crossed_macro $dx $dy $lx $ly]
+    if {$found ne ""} { dict lappend crossing $found $pin }
+  }
+  # A lone register across a macro from its leaf stays on the leaf. Behind a
+  # strong buffer of its own it came 0.5 ns after its leaf in a trial.
+  dict for {found pins} $crossing {
+    if {[llength $pins] <= 2 && [llength [register_clock_pins [get_cells -of_objects $pins]]] == [llength $pins]} {
+      dict unset crossing $found
+    }
+  }
+  dict for {found pins} $crossing {
+    lassign $found box direction
+    lassign $box x0 y0 x1 y1
+    set spread 0.0
+    set best ""
+    if {$direction eq "vertical"} {
+      set candidates [list [list [expr {$x0 - 6.0}] [expr {($y0 + $y1) / 2.0}]] [list [expr {$x1 + 6.0}] [expr {($y0 + $y1) / 2.0}]]]
+      set index 0
+    } else {
+      set candidates [list [list [expr {($x0 + $x1) / 2.0}] [expr {$y0 - 6.0}]] [list [expr {($x0 + $x1) / 2.0}] [expr {$y1 + 6.0}]]]
+      set index 1
+    }
+    foreach point $candidates {
+      if {![free_point {*}$point]} { continue }
+      set end [lindex $point $index]
+      set cost [expr {abs([lindex [list $dx $dy] $index] - $end)}]
+      foreach pin $pins { set cost [expr {$cost + abs([lindex [pin_xy $pin] $index] - $end) / [llength $pins]}] }
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $point] }
+    }
+    if {$best eq ""} { continue }
+    set feed macro_feed[incr macro_feeds]
+    set feed_net [add_buffer $feed sg13g2_buf_16 {*}[lindex $best 1]]
+    foreach pin $pins {
+      disconnect_pin $net $pin
+      connect_pin $feed_net $pin
+    }
+    connect_pin $net [get_pins $feed/A]
+    route_around_macros $feed_net [expr {$depth + 1}]
+  }
+  if {[dict size $crossing] > 0} { route_around_macros $net [expr {$depth + 1}] }
 }
 
 # A sink on the falling edge sits behind an inverter, whose input moves to
@@ -166,16 +269,21 @@ proc tap_pin {pin edge} {
 
 # A group later than its target gets a tap of its own. One that is earlier
 # gets a leaf buffer in front of each sink, and delay is added in front.
+# Each group is aimed 0.1 ns ahead of its target, since the ECO can trim an
+# early group to its target on extracted wires but cannot take delay out.
+# From estimate to global routing the groups moved by 0.06 ns or less.
+set schedule_aim {divider 0.10 capture 0.10 banks 0.10 phase 0.10}
 proc schedule_group {group edge target sinks} {
-  global schedule_tolerance
+  global schedule_tolerance schedule_aim
+  set target [expr {$target - [dict get $schedule_aim $group]}]
   set arrival [mean_arrival $sinks smp_clk $edge]
   if {$arrival > $target + $schedule_tolerance / 3.0} {
     global root
     set moved {}
     foreach pin $sinks { lappend moved [tap_pin $pin $edge] }
-    set input [lindex [build_tap sched_$group $moved [get_pins -of_objects $root -filter "direction == output"]] 0]
+    set inputs [lindex [build_tap sched_$group $moved [get_pins -of_objects $root -filter "direction == output"]] 0]
     estimate_parasitics -placement
-    tune_delay sched_${group}_delay [list $input] $sinks smp_clk $edge $target
+    tune_delay sched_${group}_delay $inputs $sinks smp_clk $edge $target
   } else {
     foreach pin $sinks {
       set leaf [get_full_name [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
@@ -262,6 +370,11 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_bu
 # The tree builder left the root nets of some gated branches with 32 loads,
 # against the kit's limit of 8, so those nets are split as well.
 split_clock_nets
+foreach db_net [sta::find_all_clk_nets] {
+  if {[$db_net isSpecial]} { continue }
+  route_around_macros [get_nets -of_objects [sta::find_pin [[lindex [$db_net getITerms] 0] getName]]]
+}
+puts "Clock nets across macros: $macro_feeds loads groups fed around a macro end"
 
 # The port budgets in the SDC follow the built tree, so it is read again.
 set ::clock_tree_built 1
@@ -344,7 +457,7 @@ foreach {clock source} $sources {
   puts [format "Gates on %s: %d, %d late against ungated registers at %.3f ns" \
     $clock [dict size $gated] [llength $late] $target]
   if {[llength $late] > 0} {
-    lassign [build_tap level_$clock $late $source] input leaves
+    set leaves [lindex [build_tap level_$clock $late $source] 1]
     estimate_parasitics -placement
     foreach leaf $leaves {
       lassign $leaf name gates
@@ -360,7 +473,9 @@ foreach {clock source} $sources {
 # DOMAIN LEVELLING
 # out_clk sinks sit behind the divider's clock-to-output and the test mux, so
 # the later of the two domains sets the arrival and the other is delayed to
-# 0.1 ns short of it, which keeps the tail of the later one under the limit.
+# 0.25 ns short of it. From estimated wires to global routing the smp_clk
+# sinks grew 0.18 ns more than the out_clk sinks (3.09 against 2.91 ns), and
+# the smaller gap left the latest smp_clk sink 70 ps under the limit.
 set smp_sinks [unscheduled smp_clk]
 set out_sinks [unscheduled out_clk]
 set smp_arrival [mean_arrival $smp_sinks smp_clk rise]
@@ -371,17 +486,13 @@ if {$out_arrival > $smp_arrival} {
   foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
     if {![string match sched_* [get_full_name $pin]]} { lappend trunk $pin }
   }
-  tune_delay trunk_delay $trunk $smp_sinks smp_clk rise [expr {$out_arrival - 0.1}]
+  tune_delay trunk_delay $trunk $smp_sinks smp_clk rise [expr {$out_arrival - 0.25}]
 } else {
   set mux [get_pins -of_objects [get_nets -of_objects [get_pins *u_out_mux.u_mux/X]] -filter "direction == input"]
-  tune_delay out_trunk_delay $mux $out_sinks out_clk rise [expr {$smp_arrival - 0.1}]
+  tune_delay out_trunk_delay $mux $out_sinks out_clk rise [expr {$smp_arrival - 0.25}]
 }
 puts [format "Levelling: smp_clk sinks at %.3f ns, out_clk sinks at %.3f ns" \
   [mean_arrival $smp_sinks smp_clk rise] [mean_arrival $out_sinks out_clk rise]]
-
-dict for {group entry} $groups {
-  schedule_group $group {*}$entry
-}
 
 # EARLY SRAM CLOCKS
 # The tree builder clocks the SRAMs ahead of the registers by their internal
@@ -421,6 +532,14 @@ foreach clock {smp_clk out_clk} {
     incr count
   }
   puts [format "Early leaves on %s: %d of %d brought to %.3f ns" $clock $count [dict size $leaves] $mean]
+}
+
+# REMAINING GROUPS
+# Groups that are early or on time go last, so that the levelling of the
+# leaves above does not move them. Scheduled before it, the phase flop,
+# which shares its inverter's leaf with ordinary sinks, drifted 0.22 ns.
+dict for {group entry} $groups {
+  schedule_group $group {*}$entry
 }
 
 detailed_placement

@@ -9,10 +9,15 @@
 # slow corner), since the smp_clk sinks are levelled to the out_clk sinks.
 # The banks sit 0.75 ns ahead of the unscheduled sinks (2.75 ns slow, 1.23
 # ns fast, after the tree), as in the first routed chip, whose read paths
-# met timing so. The phase flop keeps the place against the out_clk sinks
-# (2.86 ns slow, 1.34 ns fast) that centred the recorder window there:
-# 0.10 ns ahead of them at the slow corner and 0.055 ns after them at the
-# fast one.
+# met timing so. The phase flop sets where the rec_clk edges fall in the
+# recorder window at the pins. Delay added in front of it at the slow corner
+# comes to about 0.62 of that at typical and 0.45 at fast, while the window
+# is widest at fast, so no single place centres all three corners. The
+# targets maximise the smallest setup or hold slack of the window over the
+# three corners: from the routed chip of the earlier targets (setup and hold
+# slack 0.019 and 1.461 ns slow, -0.051 and 2.000 typical, -0.050 and 2.360
+# fast, phase flop at 2.760 and 1.228 ns), slow hold and fast setup meet at
+# 0.42 ns when the flop moves 1.04 ns later at the slow corner.
 #
 #   group    edge  slow  fast  sinks                                   reason
 set skew_schedule {
@@ -22,7 +27,7 @@ set skew_schedule {
   {banks     rise  2.00  0.92  {pins *u_state_a.u_macro/A_CLK
                                 pins *u_state_b.u_macro/A_CLK
                                 pins *u_predicts.u_macro/A_CLK}         {read access and the wire to the first register}}
-  {phase     fall  2.76  1.39  {driver *u_pad_e_rec_clk.u_io/c2p}       {places the rec_clk edges inside the recorder window}}
+  {phase     fall  3.78  1.69  {driver *u_pad_e_rec_clk.u_io/c2p}       {places the rec_clk edges inside the recorder window}}
 }
 
 set schedule_tolerance 0.150
