@@ -14,7 +14,7 @@ $(STAMPS)/cts: flow/cts.tcl flow/skew_schedule.tcl flow/layers.tcl $(CONSTRAINTS
 $(STAMPS)/route: flow/route.tcl flow/layers.tcl $(CONSTRAINTS) $(BUILD)/5_cts.odb FORCE
 	$(stamp)
 
-$(STAMPS)/eco: flow/eco.tcl flow/skew_schedule.tcl flow/layers.tcl $(CONSTRAINTS) $(BUILD)/6_route.odb FORCE
+$(STAMPS)/eco: flow/eco.tcl flow/hold_check.tcl flow/skew_schedule.tcl flow/layers.tcl $(CONSTRAINTS) $(BUILD)/6_route.odb FORCE
 	$(stamp)
 
 $(STAMPS)/finish: flow/finish.tcl flow/metal_fill.py $(BUILD)/7_eco.odb FORCE
@@ -29,10 +29,20 @@ $(BUILD)/6_route.odb: $(STAMPS)/route
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/6_route.log flow/route.tcl
 
-# The ECO writes the routed database unchanged when nothing is left to repair.
+# An ECO round writes its input unchanged when nothing is left to repair. The
+# rounds go on until one finds nothing, so that the last repair is checked on
+# the wires of its own reroute.
 $(BUILD)/7_eco.odb: $(STAMPS)/eco
-	@mkdir -p $(LOGS)
-	$(OPENROAD) -log $(LOGS)/7_eco.log flow/eco.tcl
+	@mkdir -p $(LOGS) $(BUILD)/eco
+	input=$(BUILD)/6_route.odb; \
+	for round in 1 2 3 4; do \
+	  ECO_IN=$$input ECO_OUT=$(BUILD)/eco/round$$round.odb \
+	    $(OPENROAD) -log $(LOGS)/7_eco_$$round.log flow/eco.tcl || exit 1; \
+	  input=$(BUILD)/eco/round$$round.odb; \
+	  if grep -q 'the routed database stands' $(LOGS)/7_eco_$$round.log; then break; fi; \
+	  if [ $$round = 4 ]; then echo "ECO: round 4 still repaired, its reroute is not checked"; fi; \
+	done; \
+	cp $$input $@
 
 $(BUILD)/8_final.odb $(BUILD)/8_final.gds &: $(STAMPS)/finish
 	@mkdir -p $(LOGS)

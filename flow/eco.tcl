@@ -16,7 +16,10 @@ foreach {corner cells pads memories} {
   }
 }
 
-read_db $build/6_route.odb
+# Each round reads the database that the round before it wrote.
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+read_db $eco_in
 source $flow/layers.tcl
 set ::clock_tree_built 1
 set ::env(SCAN_EN_FREE) 1
@@ -40,7 +43,7 @@ set_false_path -to [get_ports {rec_data[*] rec_frame}]
 set eco $build/eco
 file mkdir $eco
 set file [open $eco/extract.tcl w]
-puts $file "read_db $build/6_route.odb"
+puts $file "read_db $eco_in"
 puts $file "define_process_corner -ext_model_index 0 nominal"
 puts $file "extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
 puts $file "write_spef $eco/nominal.spef"
@@ -60,6 +63,41 @@ proc read_parasitics {} {
   }
 }
 read_parasitics
+
+# HOLD AT EACH CORNER AND MODE
+# The repair session holds both corners and only the functional constraints.
+# Each corner and mode is also read in a session of its own, as sign-off
+# reads them, and an endpoint under 30 ps of hold slack there is repaired
+# below. In one ECO the last reroute took 39 fs from an SRAM address pin
+# that the repair had left with 50 ps, so the rounds go on until a round
+# finds nothing to repair on the wires of the round before.
+set hold_margin_check 0.030
+set jobs {}
+foreach corner {slow fast} {
+  foreach mode {func shift} {
+    lappend jobs "CORNER=$corner MODE=$mode HOLD_MARGIN=$hold_margin_check DATABASE=$eco_in SPEF=$eco/$corner.spef\
+ ENDPOINTS=$eco/hold_${mode}_$corner.txt openroad -exit -no_init $flow/hold_check.tcl > $eco/hold_${mode}_$corner.log 2>&1 &"
+  }
+}
+exec sh -c "[join $jobs "\n"]\nwait"
+set hold_endpoints {}
+foreach corner {slow fast} {
+  foreach mode {func shift} {
+    set log $eco/hold_${mode}_$corner.log
+    if {[catch {exec grep {^Hold check} $log} line]} { error "ECO: hold check $mode $corner did not finish, see $log" }
+    puts "ECO: $line"
+    set file [open $eco/hold_${mode}_$corner.txt]
+    foreach entry [split [string trim [read $file]] "\n"] {
+      if {$entry eq ""} { continue }
+      lassign $entry name slack setup
+      if {![dict exists $hold_endpoints $name] || $slack < [lindex [dict get $hold_endpoints $name] 0]} {
+        dict set hold_endpoints $name [list $slack $setup]
+      }
+    }
+    close $file
+  }
+}
+puts "ECO: [dict size $hold_endpoints] endpoints under $hold_margin_check ns of hold slack at one corner and mode"
 
 # SLEW AND CAPACITANCE ON EXTRACTED WIRES
 # Routes around the SRAMs came out two to three times their placed length,
@@ -102,6 +140,39 @@ foreach row $skew_schedule {
   if {$target - $arrival > $schedule_tolerance / 3.0} { lappend trims [list $group $edge $target $sinks] }
 }
 
+# EARLY LEAVES ON EXTRACTED WIRES
+# Gated branches are short and grew less from estimate to route than the
+# main tree, so their registers came in up to 0.2 ns ahead of its mean. A
+# leaf whose first sink is more than 0.45 ns ahead of the latest ordinary
+# sink of its clock gets delay in front of its buffer, so that the first
+# sink comes 0.4 ns ahead of it.
+set scheduled {}
+foreach row $skew_schedule { lappend scheduled {*}[schedule_sinks [lindex $row 4]] }
+set early_leaves {}
+foreach clock {smp_clk out_clk} {
+  set leaves {}
+  set latest 0.0
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    if {[lsearch -exact $scheduled $pin] >= 0} { continue }
+    if {[string match *lgcp* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} { continue }
+    set arrival [clock_arrival $pin $clock rise slow]
+    if {$arrival eq ""} { continue }
+    set latest [expr {max($latest, $arrival)}]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    if {![is_buffer $cell]} { continue }
+    dict lappend leaves [get_full_name $cell] [list $pin $arrival]
+  }
+  dict for {leaf entries} $leaves {
+    set first [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
+    if {$first >= $latest - 0.45} { continue }
+    set pins [lmap entry $entries {lindex $entry 0}]
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+    lappend early_leaves [list $leaf $clock $pins [expr {$mean + ($latest - 0.4 - $first)}]]
+  }
+  puts [format "ECO: %s latest ordinary sink at %.3f ns, %d leaves to delay" $clock $latest [llength $early_leaves]]
+}
+
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -112,9 +183,11 @@ foreach db_net [sta::find_all_clk_nets] {
   if {[llength [$db_net getITerms]] > 9} { incr crowded }
 }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {[llength $trims] == 0 && $crowded == 0 && $electrical == 0 && $setup >= 0.0 && $hold >= 0.0} {
+if {[llength $trims] == 0 && [llength $early_leaves] == 0 && $crowded == 0 && $electrical == 0 && \
+    $setup >= 0.0 && $hold >= 0.0 && \
+    [dict size $hold_endpoints] == 0} {
   puts "ECO: schedule met, no setup or hold violation left, the routed database stands"
-  write_db $build/7_eco.odb
+  write_db $eco_out
   exit
 }
 
@@ -143,6 +216,12 @@ foreach trim $trims {
     tune_delay eco_${group}_delay [list $pin] [list $pin] smp_clk $edge $target
   }
   puts [format "ECO: %s brought to %.3f ns" $group [mean_arrival $sinks smp_clk $edge]]
+}
+
+foreach entry $early_leaves {
+  lassign $entry leaf clock pins target
+  tune_delay eco_leaf_delay [get_pins -of_objects [get_cells $leaf] -filter "direction == input"] $pins $clock rise $target
+  puts [format "ECO: leaf %s brought to %.3f ns" $leaf [mean_arrival $pins $clock rise]]
 }
 
 # Buffers for slew and capacitance go in ahead of the timing repair, so
@@ -246,6 +325,26 @@ foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count
   insert_buffer -buffer_cell $cell -load_pins [list [get_property $path endpoint]] \
     -buffer_name eco_hold -net_name eco_hold
 }
+
+# Endpoints that a single corner and mode left under the margin get a delay
+# cell too, where setup has room for it. Output ports are left to the
+# schedule of the rec_clk phase.
+set held 0
+dict for {name figures} $hold_endpoints {
+  lassign $figures slack setup
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} { continue }
+  if {$setup < 1.0} {
+    puts "ECO: hold at $name left as it is, setup has only $setup ns"
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$driver ne "" && [string match eco_hold* [get_full_name [get_cells -of_objects $driver]]]} { continue }
+  set cell [expr {$slack < -0.25 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+  insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold
+  incr held
+}
+puts "ECO: $held endpoints of the single-corner checks get a delay cell"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -301,4 +400,4 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   detailed_route -output_drc $build/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $build/reports/7_eco_antenna.txt
-write_db $build/7_eco.odb
+write_db $eco_out
