@@ -8,7 +8,7 @@
 # (MFil.b), with parts narrower than 1.0 um (MFil.a1) and notches under
 # 0.5 um taken out. It keeps out of the pad ring, the bond pads and the seal
 # ring, and out of the SRAMs on Metal1 to Metal4, which they use. Metal5
-# crosses them.
+# crosses them. Every fill shape is rectilinear and on the 5 nm grid.
 #
 # klayout -b -r flow/metal_fill.py -rd input=IN.gds -rd output=OUT.gds
 
@@ -21,6 +21,8 @@ SPACE = 0.6
 WIDTH = 1.0
 NOTCH = 0.5
 FILL_SPACE = 0.42
+CUT = 0.6
+GRID = 0.005
 
 layout = db.Layout()
 layout.read(input)
@@ -30,6 +32,16 @@ dbu = layout.dbu
 
 def um(value):
     return round(value / dbu)
+
+
+def grid_boxes(found):
+    step = um(GRID)
+    boxes = db.Region()
+    for polygon in found.each():
+        box = polygon.bbox().enlarged(um(CUT), um(CUT))
+        boxes.insert(db.Box(box.left // step * step, box.bottom // step * step,
+                            -(-box.right // step) * step, -(-box.top // step) * step))
+    return boxes
 
 
 seal = layout.find_layer(39, 0)
@@ -83,26 +95,34 @@ for name, number in METALS.items():
     # 0.42 um wide across the diagonal (MnFil.a1 of the extra rules, 1,685
     # markers on Metal2 in the first full run), and corner gaps under
     # 0.42 um (MnFil.b). The markers of the same checks, Euclidean, are cut
-    # out with 0.6 um around them and the pieces opened again; on Metal2 four
-    # rounds took 2,154 markers to 136. Pieces that still carry one are
-    # dropped whole, which leaves none.
+    # out and the pieces opened again, and pieces that still carry one after
+    # four rounds are dropped whole. A marker is slanted, so it is cut as its
+    # bounding box widened by 0.6 um and rounded out to the 5 nm grid. Cutting
+    # along the marker itself left 4,253 vertices off the grid on Metal2 to
+    # Metal5.
     def markers(shapes):
         found = shapes.width_check(um(WIDTH), False, db.Metrics.Euclidian).polygons(1)
         found += shapes.space_check(um(FILL_SPACE), False, db.Metrics.Euclidian).polygons(1)
         found += shapes.notch_check(um(FILL_SPACE), False, db.Metrics.Euclidian).polygons(1)
         return found
+    rounds = []
     for _ in range(4):
         bad = markers(fill)
+        rounds.append(bad.count())
         if bad.is_empty():
             break
-        fill = (fill - bad.sized(um(0.6))).sized(um(-WIDTH / 2.0)).sized(um(WIDTH / 2.0))
+        fill = (fill - grid_boxes(bad)).sized(um(-WIDTH / 2.0)).sized(um(WIDTH / 2.0))
     fill = fill.not_interacting(markers(fill).sized(um(0.01)))
     left = markers(fill).count()
     if left:
         raise RuntimeError(f"{name}: {left} places still under MnFil.a1 or MnFil.b")
+    off_grid = fill.grid_check(um(GRID), um(GRID)).count()
+    slanted = fill.non_rectilinear().count()
+    if off_grid or slanted:
+        raise RuntimeError(f"{name}: {off_grid} vertices off the 5 nm grid, {slanted} pieces not rectilinear")
 
     top.shapes(layout.layer(number, 22)).insert(fill)
     print(f"{name}: {fill.count()} fill pieces, {fill.area() * dbu * dbu / 1e6:.3f} mm2,"
-          f" of {free.area() * dbu * dbu / 1e6:.3f} mm2 free")
+          f" of {free.area() * dbu * dbu / 1e6:.3f} mm2 free, markers by round {rounds}")
 
 layout.write(output)
