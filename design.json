@@ -59,8 +59,8 @@
       "+test=spi",
       "+test=retune",
       "+test=dumps",
-      "+test=first_access",
-      "+test=soft_reset +seed=2",
+      "+test=first_access +then=spi_reset_sweep",
+      "+test=soft_reset +seed=2 +then=ring_reset_sweep",
       "+test=early_marker",
       "+test=saturation"
     ]

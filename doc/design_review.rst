@@ -45,8 +45,11 @@ updated as runs land.
      - ``rst_n`` does not reach the sck domain. The SPI frame logic is
        cleared while ``spi_cs_n`` is high, and requests are levels. A request
        that is high when ``smp_clk`` leaves reset is ignored.
-     - ``+test=first_access``, ``+test=reset_alone``
-     - run and passed (bench, commit 2e867af)
+     - ``+test=first_access``, ``+test=reset_alone``, and
+       ``+then=spi_reset_sweep``, which moves ``rst_n`` and the SPI clear
+       across every cycle of the request and ready handshake
+     - run and passed (bench, commit 2e867af), and the sweep on
+       the RTL of 6030c18
    * - R3
      - With eight tones, one tone retuned in mid-frame gives nine arrivals
        for eight start slots. All slots are used, so the extra wait never
@@ -104,8 +107,10 @@ updated as runs land.
      - medium
      - Either soft reset realigns the read pointer to the commit pointer
        over the timed path, and the framer closes its frame with a gap flag.
-     - ``+test=soft_reset``
-     - run and passed (bench, commit 2e867af)
+     - ``+test=soft_reset``, and ``+then=ring_reset_sweep``, which moves
+       both soft resets across the commit of every ring one cycle at a time
+     - run and passed (bench, commit 2e867af), and the sweep on
+       the RTL of 6030c18
    * - R9
      - Rewriting the eight predicts words of a running tone over SPI takes
        about 23 us (144 samples), during which samples use a mix of old and
@@ -196,8 +201,11 @@ updated as runs land.
      - medium
      - After reset the ``smp_clk`` side ignores SPI requests until it has
        seen a synchronized ``spi_cs_n`` high.
-     - ``+test=first_access``, ``+test=reset_alone``
-     - run and passed (bench, commit 2e867af)
+     - ``+test=first_access``, ``+test=reset_alone``, and
+       ``+then=spi_reset_sweep`` with ``rst_n`` from 40 ns before to 120 ns
+       after a write request
+     - run and passed (bench, commit 2e867af), and the sweep on
+       the RTL of 6030c18
 
 The first review also recomputed several budgets of the plan and found them
 sound: the queue schedule for every fixed set of eight tones in sixteen slots

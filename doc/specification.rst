@@ -801,6 +801,80 @@ the slow and fast corners (1.32 V, -40 C), in both modes.
      - sign-off
      - not yet run
 
+Verification
+------------
+
+The top-level testbench (``tb/``) drives the pins of ``donegal_rsr`` and
+checks the recorder bus against the chip model, with the cases in
+``tests/cases/``. Sign-off runs it on the RTL and on both netlists. A run is
+chosen by ``+test``. Sign-off takes at most twelve runs, so the two reset
+sweeps follow the run whose subject they extend, named by ``+then``, and
+start from the state that run ends in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - one sample a cycle and no loss with ``rec_ready`` high, blocks and records against the model
+   * - ``reset_alone``
+     - each reset alone in mid-traffic, and a write that overlaps ``rst_n``
+   * - ``reset_random``, seeds 3 and 8
+     - resets of every kind at random times from a random start state, after a spell in test mode
+   * - ``stall``
+     - ``rec_ready`` low for 400 us, discards and lost records against the bus, recovery
+   * - ``spi``
+     - aborted frames, extra ``spi_sck`` edges, the time snapshot, QCFG changes
+   * - ``retune``, ``dumps``
+     - commits and retunes, the dump schedule with short recorder pauses
+   * - ``first_access``, then ``spi_reset_sweep``
+     - the first access after each reset, then the chip reset and the SPI clear across the SPI handshake
+   * - ``soft_reset``, seed 2, then ``ring_reset_sweep``
+     - soft resets at random times in mid-traffic, then across the ring commit
+   * - ``early_marker``
+     - markers that cut frames short, with drops and records against the model
+   * - ``saturation``
+     - the FFT and every requantizer past both limits
+
+The sweeps apply each reset at its minimum length: ``rst_n`` low for 20 ns,
+``spi_cs_n`` high for 40 ns and the soft resets for their 16 cycles.
+
+- ``spi_reset_sweep`` moves ``rst_n`` in 10 ns steps from 40 ns before a
+  write request to 120 ns after it, and from 30 ns before a read request to
+  the ready sample 350 ns after it. It raises ``spi_cs_n`` 60 to 410 ns after
+  a read request and 20 to 90 ns after the 48th rising edge of a write, and
+  lowers ``rst_n`` up to 20 ns either side of ``spi_cs_n`` rising. Every
+  frame starts at a random phase of ``smp_clk``. A write that meets a chip
+  reset must leave SCRATCH at zero, and a read that meets one must return
+  zero. A write with less than the 40 ns lag may be lost but is never
+  changed, and one with the full lag must land. The frame after each of
+  these must work.
+- ``ring_reset_sweep`` gives 21 framer resets and then, after a first one,
+  16 datapath resets, alone and with the framer reset, one cycle apart
+  against the commit of the four rings. On the RTL the framer reset falls in
+  every cycle from 39 before a commit to 6 after it and leaves in every cycle
+  from 14 before to 3 after, and the datapath reset falls in every cycle from
+  8 before to 7 after. A block committed while the framer is surely in reset
+  must never arrive, one committed surely after its release must arrive, and
+  a block whose frame was cut is never sent again. No frame may be cut
+  between resets or completed between datapath resets, QDROP stays at zero,
+  and the blocks after the sweep match the model.
+
+``tests/formal/queue_overwrite`` proves on the tracker that a write into a
+queue entry without an accepted push never reaches a sample that is still
+to be read. It covers the surviving mutant of the entry write enable.
+
+These are not covered:
+
+- bit 27 and above of ``sample``, which are set only when markers stop for
+  1.34 s, a case that this specification does not describe,
+- a chip reset during the data bits of a read. The RTL then sends the bits
+  shifted before the reset and zeros after it, while the Interface document
+  says that such a frame reads as zero,
+- the record buffer in ``ring_reset_sweep``, because ``soft_reset`` ends with
+  the tracker reset and no tone running.
+
 Status
 ------
 

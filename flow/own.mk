@@ -5,7 +5,7 @@ XPROP_NETLIST ?= $(BUILD)/1_synth.v
 SCAN_DB ?= $(BUILD)/4_place.odb
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 
-.PHONY: xprop xprop-rtl xprop-bad xprop-netlist scan-shift scan-shift-trial
+.PHONY: xprop xprop-rtl xprop-bad xprop-netlist scan-shift scan-shift-trial formal-queue
 
 # FOUR-STATE RESET CHECK
 xprop: xprop-rtl xprop-bad xprop-netlist
@@ -57,3 +57,19 @@ scan-shift-trial:
 	  echo "FAIL scan-shift passed a chain with two scan inputs swapped"; exit 1; fi
 	@grep ERROR $(TRIAL)/bad.log
 	@echo "PASS scan-shift fails on a chain with two scan inputs swapped"
+
+# QUEUE OVERWRITE PROOF
+# An entry written without an accepted push is never read while it holds a
+# sample. The proof must fail on a tracker whose full queue may wait.
+FORMAL := $(OWN)/queue_overwrite
+
+formal-queue:
+	cd tests/formal/queue_overwrite && sby -f -d $(CURDIR)/$(FORMAL)/prove queue_overwrite.sby prove
+	cd tests/formal/queue_overwrite && sby -f -d $(CURDIR)/$(FORMAL)/reach queue_overwrite.sby reach
+	rm -rf $(FORMAL)/bad
+	cd tests/formal/queue_overwrite && sby -f --setup -d $(CURDIR)/$(FORMAL)/bad queue_overwrite.sby prove
+	patch -s -p2 -d $(FORMAL)/bad/src < tests/cases/queue_overwrite/head_waits_on_even.patch
+	@if sby $(FORMAL)/bad > $(FORMAL)/bad.log 2>&1; then \
+	  echo "FAIL queue_overwrite proved a tracker that lets a full queue wait"; exit 1; fi
+	@grep -m 1 'failed assertion' $(FORMAL)/bad.log
+	@echo "PASS queue_overwrite fails on a tracker that lets a full queue wait"

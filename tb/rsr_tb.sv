@@ -832,6 +832,317 @@ module rsr_tb;
     check_traffic();
   endtask
 
+  // RESETS ACROSS THE SPI HANDSHAKE
+  // rst_n low for 20 ns and spi_cs_n high for 40 ns move in 10 ns steps
+  // across the request and ready handshake between spi_sck and smp_clk, alone
+  // and together. Every swept frame starts at a random phase of smp_clk. After
+  // a chip reset the next frame starts at least 50 ns after rst_n rises.
+  localparam int WRITE_REQUEST = 48;  // rising spi_sck edge that raises the request
+  localparam int READ_REQUEST = 16;
+  localparam int READY_SAMPLE = 34;   // falling edge after the 24th rising edge, in 10 ns steps after the 16th
+
+  task automatic frame_phase();
+    @(posedge smp_clk);
+    #($urandom_range(0, 999) * 10ps);
+  endtask
+
+  task automatic reset_pulse();
+    rst_n = 1'b0;
+    recorder.expect_restart(1'b1, 1'b1);
+    recorder.registers_reset();
+    recorder.records_closed = 1'b1;
+    #(20ns);
+    rst_n = 1'b1;
+  endtask
+
+  // rst_n falls offset times 10 ns after the edge that raises the request.
+  task automatic reset_in_frame(input logic read_frame, input logic [14:0] address, input logic [31:0] value,
+                                input int offset, output logic [31:0] data);
+    int request;
+    request = read_frame ? READ_REQUEST : WRITE_REQUEST;
+    data = '0;
+    frame_phase();
+    fork
+      if (read_frame) begin
+        spi.read(address, data);
+      end else begin
+        spi.write(address, value);
+      end
+      begin
+        wait (spi.bit_index == request - 1);
+        #((40 + 10 * offset) * 1ns);
+        reset_pulse();
+      end
+    join
+    #(60ns);
+  endtask
+
+  // spi_cs_n rises lag_ns after the last falling edge of a frame cut after
+  // the given number of rising edges. With reset set, rst_n falls shift
+  // times 10 ns after spi_cs_n rises.
+  task automatic clear_in_frame(input logic read_frame, input logic [14:0] address, input logic [31:0] value,
+                                input int edges, input int lag_ns, input logic reset, input int shift);
+    frame_phase();
+    spi.lag_ns = real'(lag_ns);
+    fork
+      spi.abort(~read_frame, address, value, edges);
+      if (reset) begin
+        wait (spi.bit_index == edges);
+        #((20 + lag_ns + 10 * shift) * 1ns);
+        reset_pulse();
+      end
+    join
+    spi.lag_ns = 40.0;
+    if (reset) begin
+      #(60ns);
+    end
+  endtask
+
+  task automatic run_spi_reset_sweep();
+    logic [31:0] data;
+    logic [31:0] kept;
+    logic [31:0] value;
+    logic [14:0] address;
+
+    // Chip reset across a write
+    for (int offset = -4; offset <= 12; offset++) begin
+      reset_in_frame(1'b0, SCRATCH, 32'hC0DE_0000 + 32'(offset + 4), offset, data);
+      expect_read(ID, ID_VALUE, 32'hFFFF_FFFF, $sformatf("first read after rst_n %0d ns from a write request",
+                                                         10 * offset));
+      expect_read(SCRATCH, 32'h0, 32'hFFFF_FFFF, $sformatf("SCRATCH after rst_n %0d ns from a write request",
+                                                           10 * offset));
+    end
+
+    // Chip reset across a read
+    for (int offset = -3; offset <= READY_SAMPLE + 1; offset++) begin
+      reset_in_frame(1'b1, ID, 32'h0, offset, data);
+      if (data != 32'h0) begin
+        fail($sformatf("read with rst_n %0d ns from its request gave 0x%08x", 10 * offset, data));
+      end
+      expect_read(ID, ID_VALUE, 32'hFFFF_FFFF, $sformatf("first read after rst_n %0d ns from a read request",
+                                                         10 * offset));
+    end
+
+    // SPI clear across a read
+    // A cut read still runs on the register bus, so the next frame reads
+    // another register to show that no ready level is left over.
+    kept = 32'h1357_9BDF;
+    spi.write(SCRATCH, kept);
+    for (int edges = READ_REQUEST; edges <= 24; edges++) begin
+      for (int lag = 40; lag <= 70; lag += 10) begin
+        address = edges % 2 == 0 ? ID : TONE_CONFIG + 15'd3;
+        clear_in_frame(1'b1, address, 32'h0, edges, lag, 1'b0, 0);
+        expect_read(SCRATCH, kept, 32'hFFFF_FFFF, $sformatf("read after a read cleared %0d ns after edge %0d",
+                                                            20 + lag, edges));
+      end
+    end
+
+    // SPI clear across a write
+    // A lag under the 40 ns minimum may lose the write but never changes it.
+    for (int lag = 0; lag <= 70; lag += 10) begin
+      value = 32'hA000_0000 + 32'(lag);
+      clear_in_frame(1'b0, SCRATCH, value, WRITE_REQUEST, lag, 1'b0, 0);
+      read_value(SCRATCH, data);
+      if (data != value && (lag >= 40 || data != kept)) begin
+        fail($sformatf("write cleared %0d ns after its last edge left 0x%08x (before 0x%08x, sent 0x%08x)", 20 + lag,
+                       data, kept, value));
+      end
+      kept = data;
+    end
+    clear_in_frame(1'b0, SCRATCH, 32'h0BAD_0BAD, WRITE_REQUEST - 1, 40, 1'b0, 0);
+    expect_read(SCRATCH, kept, 32'hFFFF_FFFF, "write cleared before its 48th edge");
+
+    // Both together
+    for (int shift = -2; shift <= 2; shift++) begin
+      for (int edges = READ_REQUEST; edges <= 24; edges += 4) begin
+        clear_in_frame(1'b1, ID, 32'h0, edges, 40, 1'b1, shift);
+        expect_read(ID, ID_VALUE, 32'hFFFF_FFFF, $sformatf("read after rst_n and a clear at edge %0d, %0d ns apart",
+                                                           edges, 10 * shift));
+      end
+      clear_in_frame(1'b0, SCRATCH, 32'hFACE_0000, WRITE_REQUEST, 40, 1'b1, shift);
+      expect_read(SCRATCH, 32'h0, 32'hFFFF_FFFF, $sformatf("SCRATCH after rst_n and a write clear %0d ns apart",
+                                                           10 * shift));
+    end
+
+    // Traffic after the sweep
+    digitizer.restart(16);
+    restart_quasar();
+    recorder.records_closed = 1'b0;
+    wait_frame(300);
+    check_resumed("the SPI handshake sweep");
+  endtask
+
+  // RESETS ACROSS THE RING COMMIT
+  // The soft resets fall in one-cycle steps around the smp_clk cycle in which
+  // a ring buffer commits a block, which the framer takes on out_clk. The
+  // rings sit at different output positions, so one reset meets each of them
+  // at another offset. A block commits with its last sample, 25 cycles after
+  // slot 0 of its frame leaves the timebase plus the output position of its
+  // channel, and capture, timebase and writer add about three cycles.
+  localparam int COMMIT_LATENCY = 28;
+  localparam int CTRL_LEAD = 192;  // smp_clk cycles from spi_cs_n falling to the 48th rising spi_sck edge
+
+  // Commit estimates in cycles after the 48th edge of the CTRL write. They
+  // allow 3 cycles of error in the estimate, a pulse that starts 1 to 6
+  // cycles after the edge and a framer that leaves reset 18 to 21 cycles
+  // after the pulse starts.
+  localparam int HELD_FIRST = 10;  // from here to HELD_LAST the framer is surely in reset
+  localparam int HELD_LAST = 15;
+  localparam int RELEASED = 35;    // from here on it has surely taken its last pointer
+
+  function automatic longint commit_estimate(input int ring, input longint first_sample);
+    return digitizer.marker_cycle + first_sample + 16 * 127 + COMMIT_LATENCY
+           + longint'(recorder.slot_of(setup[QCFG_FIRST + ring]));
+  endfunction
+
+  task automatic wait_cycle(input longint number);
+    while (digitizer.cycle < number) begin
+      @(posedge smp_clk);
+      #(1ps);
+    end
+  endtask
+
+  // The 48th rising spi_sck edge of the CTRL write comes 3 ns after the
+  // smp_clk edge that starts the given digitizer cycle.
+  task automatic soft_reset_at(input longint edge_cycle, input logic [31:0] value);
+    if (digitizer.cycle > edge_cycle - CTRL_LEAD) begin
+      fail($sformatf("soft reset due at cycle %0d, now %0d", edge_cycle, digitizer.cycle));
+    end
+    wait_cycle(edge_cycle - CTRL_LEAD);
+    #(2999ps);
+    spi.write(CTRL, value);
+    if (value[0]) begin
+      recorder.expect_zero_time();
+      recorder.records_closed = 1'b1;
+    end
+    recorder.expect_restart(value[1], value[0]);
+    if (value[0]) begin
+      digitizer.restart(32);
+    end else begin
+      recorder.loose_records = 1'b1;
+    end
+  endtask
+
+  // A block that commits while the framer is held must never arrive, and one
+  // that commits after its release must arrive.
+  task automatic judge_blocks(input longint first_frame [4], input int verdict [4], input int offset);
+    for (int b = 0; b < 4; b++) begin
+      if (verdict[b] < 0 && recorder.delivered[b][first_frame[b]]) begin
+        fail($sformatf("ring %0d sent the block of frame %0d, committed in a framer reset at offset %0d", b,
+                       first_frame[b], offset));
+      end
+      if (verdict[b] > 0 && !recorder.delivered[b][first_frame[b]]) begin
+        fail($sformatf("ring %0d lost the block of frame %0d, committed after a framer reset at offset %0d", b,
+                       first_frame[b], offset));
+      end
+    end
+  endtask
+
+  task automatic run_ring_reset_sweep();
+    longint      edge_cycle;
+    longint      start [4];
+    longint      first_frame [4];
+    longint      commit;
+    longint      block_one;
+    longint      distance;
+    int          verdict [4];
+    int          held;
+    int          released;
+    int          cuts;
+    int          frames [4];
+    int          previous;
+    logic [31:0] value;
+
+    for (int b = 0; b < 4; b++) begin
+      if (!setup[QCFG_FIRST + b][0] || recorder.last_seconds[b] != 1) begin
+        fail($sformatf("ring %0d has no block of the first second to start the sweep from", b));
+        return;
+      end
+      start[b] = longint'(recorder.last_sample[b]);
+      verdict[b] = 0;
+    end
+    recorder.cut_once = 1'b1;
+
+    // Framer reset
+    // The assertion passes the commit of one ring and the release those of
+    // the others.
+    commit = commit_estimate(0, start[0]);
+    cuts = recorder.cut_frames;
+    previous = 0;
+    for (int offset = -16; offset <= 4; offset++) begin
+      while (commit + offset - CTRL_LEAD < digitizer.cycle + 8) begin
+        commit += 2048;
+      end
+      edge_cycle = commit + offset;
+      wait_cycle(edge_cycle - CTRL_LEAD - 1);
+      judge_blocks(first_frame, verdict, previous);
+      if (recorder.cut_frames != cuts) begin
+        fail($sformatf("%0d frames cut between framer resets", recorder.cut_frames - cuts));
+      end
+      for (int b = 0; b < 4; b++) begin
+        while (commit_estimate(b, start[b]) < edge_cycle - 1024) begin
+          start[b] += 2048;
+        end
+        first_frame[b] = start[b] / 16;
+        recorder.delivered[b][first_frame[b]] = 1'b0;
+        distance = commit_estimate(b, start[b]) - edge_cycle;
+        verdict[b] = distance >= HELD_FIRST && distance <= HELD_LAST ? -1 : distance >= RELEASED ? 1 : 0;
+        held += verdict[b] < 0;
+        released += verdict[b] > 0;
+      end
+      soft_reset_at(edge_cycle, 32'h2);
+      previous = offset;
+      cycles(100);
+      if (recorder.cut_frames > cuts + 1) begin
+        fail($sformatf("framer reset at offset %0d cut %0d frames", offset, recorder.cut_frames - cuts));
+      end
+      cuts = recorder.cut_frames;
+    end
+    wait_frame(digitizer.frame() + 300);
+    judge_blocks(first_frame, verdict, previous);
+    check_resumed("the framer reset sweep");
+    for (int b = 0; b < 4; b++) begin
+      expect_read(QDROP + 15'(b), 32'h0, 32'hFFFF, "QDROP after the framer reset sweep");
+    end
+    $display("ring_reset_sweep: %0d blocks committed in a framer reset, %0d after it", held, released);
+
+    // Datapath reset, alone and with the framer reset
+    // Every restart puts the marker and the block grid at the same cycles
+    // after the CTRL write, so the grid is read once from the second block
+    // after a first reset. Each later reset then meets the first block of
+    // the restart before it, which is either not yet committed or still on
+    // the bus, so no quasar frame may complete until the last reset.
+    soft_reset_at(digitizer.cycle + CTRL_LEAD + 16, 32'h1);
+    wait (recorder.last_seconds[0] == 0);
+    wait (recorder.last_seconds[0] == 1);
+    block_one = longint'(recorder.last_sample[0]);
+    commit = commit_estimate(0, block_one + 2048);
+    cycles(100);
+    for (int offset = -10; offset <= 5; offset++) begin
+      value = offset % 2 == 0 ? 32'h1 : 32'h3;
+      soft_reset_at(commit + offset, value);
+      if (offset == -10) begin
+        for (int b = 0; b < 4; b++) begin
+          frames[b] = recorder.frames[b];
+        end
+      end
+      wait (digitizer.marker_cycle >= 0);
+      commit = commit_estimate(0, block_one - 2048);
+      cycles(100);
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (recorder.frames[b] != frames[b]) begin
+        fail($sformatf("ring %0d completed %0d frames between datapath resets", b, recorder.frames[b] - frames[b]));
+      end
+    end
+    wait_frame(400);
+    check_resumed("the datapath reset sweep");
+    for (int b = 0; b < 4; b++) begin
+      expect_read(QDROP + 15'(b), 32'h0, 32'hFFFF, "QDROP after the datapath reset sweep");
+    end
+    check_traffic();
+  endtask
+
   // RUN SELECTION
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -857,6 +1168,15 @@ module rsr_tb;
       "reset_random": run_reset_random();
       default: fail($sformatf("no run named %s", test));
     endcase
+
+    // A sweep runs on from the state and case of the run before it.
+    if ($value$plusargs("then=%s", test)) begin
+      case (test)
+        "spi_reset_sweep": run_spi_reset_sweep();
+        "ring_reset_sweep": run_ring_reset_sweep();
+        default: fail($sformatf("no sweep named %s", test));
+      endcase
+    end
 
     finish();
   end

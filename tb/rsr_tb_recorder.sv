@@ -23,6 +23,7 @@ module rsr_tb_recorder #(
 
   // CHECK CONTROL
   logic framing = 1'b1;          // judge the bus timing and frame structure
+  logic cut_once = 1'b0;         // a quasar block whose frame was cut may not be sent again
   logic checking = 1'b1;         // compare payloads and flags
   logic loose_records = 1'b0;    // records may be skipped, as after a full buffer or a framer reset
   logic records_closed = 1'b0;   // no record may arrive
@@ -55,6 +56,9 @@ module rsr_tb_recorder #(
   logic        seen [SOURCES];
   logic [4:0]  last_sequence [SOURCES];
   logic        block_seen [4];
+  logic        cut_seen [4];
+  logic [31:0] cut_seconds [4];  // time of the last block whose frame was cut
+  logic [31:0] cut_sample [4];
   logic [31:0] last_seconds [4];
   logic [31:0] last_sample [4];
   logic [31:0] setting_now [4];   // QCFG of the blocks arriving
@@ -98,6 +102,7 @@ module rsr_tb_recorder #(
     for (int b = 0; b < 4; b++) begin
       from_zero[b] = 1'b0;
       block_seen[b] = 1'b0;
+      cut_seen[b] = 1'b0;
       missing_blocks[b] = 0;
       setting_now[b] = '0;
       setting_next[b] = '0;
@@ -276,6 +281,11 @@ module rsr_tb_recorder #(
     if (source < SOURCES) begin
       restart_gap[source] = 1'b1;
     end
+    if (source < 4 && buffer.size() >= 5) begin
+      cut_seen[source[1:0]] = 1'b1;
+      cut_seconds[source[1:0]] = {1'b0, buffer[1][14:0], buffer[2]};
+      cut_sample[source[1:0]] = {buffer[3], buffer[4]};
+    end
   endfunction
 
   // FRAMES
@@ -358,6 +368,12 @@ module rsr_tb_recorder #(
     sample = payload(1);
     if (block_gap && !gap) begin
       fail($sformatf("quasar %0d: block gap flag without the header gap flag", number));
+    end
+    if (due_epoch) begin
+      cut_seen[number] = 1'b0;
+    end
+    if (cut_once && cut_seen[number] && seconds == cut_seconds[number] && sample == cut_sample[number]) begin
+      fail($sformatf("quasar %0d: block at %0d.%0d sent again after its frame was cut", number, seconds, sample));
     end
 
     // Setting change: the new block follows the old one's last sample

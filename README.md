@@ -62,7 +62,7 @@ Open (each in `signoff/pending` or below):
 - One hold path at the fast corner misses by 39 fs.
 - DRC: 4,253 shapes of the second metal fill pass lie off the 5 nm grid, where it cut around the markers of its own width and space checks (`signoff run --only drc,lvs` on the GDS of feb45d3; every other rule, density included, passes). Cutting with boxes on the grid is the fix; it has not been run.
 - The cell count is 1.9 times the planned 32,000, mostly in the tracker, whose per-tone state follows from the accumulator widths that the Doppler rates require, and in the tie cells that scan flops without a reset need.
-- Two mutant survivors remain. Bit 27 of the frame time cannot be reached, since a second has fewer than 2^27 samples. The queue entry's write enable stuck at 1 cannot be shown, because the queue is full only on even cycles, when the head is popped on the same edge.
+- Two mutant survivors remain. Bit 27 of the frame time stuck at 0 (11, `rsr_pfb`) shows only after 2^27 samples without a marker, which is 1.34 s at 100 MHz. With a marker every second the sample count stays under 10^8, but the counter is 32 bits and runs on when markers stop. Nothing presets it, so no bench run gets there, and the specification does not say what the time does without markers. The write enable of queue entry 0 stuck at 1 (95, `rsr_tracker_queue`) overwrites only a free entry, or the head on the edge that pops it, because the queue fills only on even cycles and the head is popped on every even cycle. It changes no output but the address pins of the idle state banks. `tests/formal/queue_overwrite` proves this on the tracker by k-induction (sby, smtbmc with z3) and fails on a tracker that lets a full queue wait (`tests/cases/queue_overwrite`).
 - `spi_cs_n` is bounded as an asynchronous input (10 ns maximum delay) rather than by the 40% input delay against `spi_sck`, because it also reaches `smp_clk` synchronizers (see `flow/constraints/func.sdc`).
 - The static drop treats the pad ring's rails as ideal: the pads are black boxes to the analysis, so the sources are the 38 VDD and 41 VSS straps that reach the pad ring (`scripts/supply_feeds.tcl`).
 
