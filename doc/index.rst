@@ -9,6 +9,7 @@ records four channels and streams both to the station recorder.
    :maxdepth: 2
 
    specification
+   skew_schedule
    interface
    design
    channelizer

@@ -8,8 +8,8 @@ on its east side, and is controlled over SPI on its south side. Word formats,
 register addresses and the frame format of the recorder bus are given in the
 Interface document and are not repeated here.
 
-Supplies and pads
------------------
+Supplies
+--------
 
 The core runs from 1.2 V (1.08 V to 1.32 V across the corners) and the pad
 ring from 3.3 V. The pads are characterized for an I/O supply of 3.0 V to
@@ -18,63 +18,244 @@ ring from 3.3 V. The pads are characterized for an I/O supply of 3.0 V to
 .. list-table::
    :header-rows: 1
 
-   * - Side
-     - Signals
-     - Supplies
-   * - west
-     - ``smp_clk``, ``dig_i[7:0]``, ``dig_q[7:0]``, ``dig_marker``
-     - one ``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``
-   * - east
-     - ``rec_clk``, ``rec_data[7:0]``, ``rec_frame``, ``rec_ready``
-     - one ``VDD`` and ``VSS``, three ``IOVDD`` and ``IOVSS``
-   * - south
-     - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``rst_n``,
-       ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
-     - one ``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``
-   * - north
-     - none
-     - one ``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``
+   * - Supply
+     - Nominal
+     - Pad cell
+     - Pads
+   * - ``VDD``
+     - 1.2 V
+     - sg13g2_IOPadVdd
+     - 4, one on each side
+   * - ``VSS``
+     - 0 V
+     - sg13g2_IOPadVss
+     - 4, one on each side
+   * - ``IOVDD``
+     - 3.3 V
+     - sg13g2_IOPadIOVdd
+     - 6, one on the west, south and north sides and three on the east
+   * - ``IOVSS``
+     - 0 V
+     - sg13g2_IOPadIOVss
+     - 6, placed as ``IOVDD``
 
-All supply pads must be connected, because the core grid is fed from all
-four sides and the on-chip IR-drop budget assumes it. The three I/O supply
-pairs on the east serve the ten recorder outputs, which switch 10 pF loads
-every 10 ns. They need their own decoupling close to the package.
+The supply pads feed the rails of the pad ring. The core ring takes ``VDD``
+and ``VSS`` from those rails over TopMetal2 straps that run under the west
+and east pad rows, 38 for ``VDD`` and 41 for ``VSS``. All supply pads must be
+connected, because the rails carry the core current around the ring to these
+straps. The three I/O supply pairs on the east serve the ten recorder
+outputs, which switch 10 pF loads every 10 ns. They need their own
+decoupling close to the package.
+
+Pad ring
+--------
+
+The ring holds 44 signal pads and 20 supply pads in sg13g2 I/O cells, with a
+70 um bond pad outside each cell. Inputs use sg13g2_IOPadIn and outputs
+sg13g2_IOPadOut30mA, which drive the 10 pF board load.
+
+.. include:: pad_ring.inc
 
 Clocks
 ------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Relation
+   * - ``smp_clk``
+     - pad ``smp_clk``
+     - 100 MHz, 25 MHz in scan shift
+     - the reference of every other clock
+   * - out_clk
+     - divide-by-2 flop on ``smp_clk``, defined at the output of the test clock mux behind it
+     - 50 MHz
+     - synchronous, rises with every second rising edge of ``smp_clk``, and its crossings are timed
+   * - ``rec_clk``
+     - falling-edge flop that samples the inverted divider, forwarded on pad ``rec_clk``
+     - 50 MHz
+     - a phase of out_clk, rising on the falling edge of ``smp_clk`` 15 ns after out_clk rises
+   * - sck
+     - pad ``spi_sck``
+     - up to 25 MHz
+     - asynchronous, its crossings pass two-flop synchronizers
 
 - ``smp_clk`` is the digitizer's 100 MHz sample clock. It is the only clock
   the board must supply in operation, and it must run whenever ``rst_n`` is
   released, because the resets are released on a clock.
 - The digitizer data is single data rate on the rising edge of ``smp_clk``.
-  At the chip pins it must change no earlier than 1.0 ns and settle no later
-  than 5.5 ns after the clock edge. Clock and data traces should be matched so
-  that this holds at the pins and not only at the digitizer.
-- ``rec_clk`` is a 50 MHz clock forwarded with the recorder bus. The chip
-  drives it low while in reset and runs it without a break afterwards,
-  including between frames. The recorder samples ``rec_data`` and
-  ``rec_frame`` on both edges. At the chip pins they are valid from 4.0 ns
-  before to 1.5 ns after each edge, into a load of at most 10 pF.
-- ``spi_sck`` runs at up to 25 MHz and is asynchronous to ``smp_clk``. It may
-  stop between frames.
+  Clock and data traces should be matched so that the window below holds at
+  the pins and not only at the digitizer.
+- ``rec_clk`` is driven low while in reset and runs without a break
+  afterwards, including between frames. The recorder samples ``rec_data``
+  and ``rec_frame`` on both of its edges.
+- ``spi_sck`` may stop between frames. In test mode out_clk and sck are taken
+  from ``smp_clk`` by the test clock muxes.
+
+Port timing
+-----------
+
+The SDCs of the two modes state every port's budget at the pins, and the
+hand-off views carry them unchanged. Delays are in ns. Every input is driven
+by an sg13g2_buf_4 and every output sees 10 pF. Setup uncertainty is 3% of
+each clock's period (0.30 ns for ``smp_clk``, 0.60 ns for out_clk and
+``rec_clk``, 1.20 ns for sck), hold uncertainty 50 ps, and on-chip variation
+5% early and late.
+
+Functional mode
+~~~~~~~~~~~~~~~
+
+.. list-table:: ``flow/constraints/func.sdc``
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Reference
+     - Minimum
+     - Maximum
+   * - digitizer
+     - ``dig_i[7:0]``, ``dig_q[7:0]``, ``dig_marker``
+     - input delay, ``smp_clk`` rising
+     - 1.0
+     - 5.5
+   * - recorder
+     - ``rec_data[7:0]``, ``rec_frame``
+     - output delay, both edges of ``rec_clk``
+     - -1.5
+     - 4.0
+   * - forwarded clock
+     - ``rec_clk``
+     - output delay, ``smp_clk`` falling
+     - 0.0
+     - 0.0
+   * - SPI data in
+     - ``spi_mosi``
+     - input delay, sck falling
+     - 16.0
+     - 16.0
+   * - SPI data out
+     - ``spi_miso``
+     - output delay, sck rising
+     - 0.0
+     - 2.0
+   * - asynchronous inputs
+     - ``rst_n``, ``rec_ready``
+     - maximum delay to the synchronizers, clock latency ignored, no hold check
+     -
+     - 10.0
+   * - scan
+     - ``scan_in[3:0]``
+     - input delay, ``smp_clk`` rising
+     - 1.0
+     - 4.0
+   * - scan
+     - ``scan_out[3:0]``
+     - output delay, ``smp_clk`` rising
+     - 0.0
+     - 4.0
+
+At the pins, the digitizer data must change no earlier than 1.0 ns and
+settle no later than 5.5 ns after the ``smp_clk`` edge, and the recorder data
+are valid from 4.0 ns before to 1.5 ns after each ``rec_clk`` edge. The output
+delay on ``rec_clk`` checks nothing, because the timer takes that path as the
+source of the forwarded clock. The recorder window is judged at the pins
+against ``rec_clk`` by the clock report.
+
+Chip select
+~~~~~~~~~~~
+
+``spi_cs_n`` is timed against sck like ``spi_mosi``, with an input delay of
+16.0 ns (40% of the period) after a falling sck edge as both minimum and
+maximum. The release of the frame logic's clear is checked for recovery and
+removal against sck. The chip select also reaches three pins on
+``smp_clk``, the input of the chip select synchronizer and the clears of the
+request synchronizer. Into these it is bounded like the other asynchronous
+inputs, with a second input delay of 0 ns on ``smp_clk``, a maximum delay of
+10.0 ns with clock latency ignored and no hold check, and the sck copy is
+cut there. Where the ``smp_clk`` copy reaches the frame logic, the 10 ns
+bound of the ``smp_clk`` to sck crossings holds it. The Interface document
+gives the resulting chip select setup and hold at the pins.
+
+Scan shift
+~~~~~~~~~~
+
+``smp_clk`` has a period of 40 ns in scan shift, with 1.20 ns of setup
+uncertainty.
+
+.. list-table:: ``flow/constraints/shift.sdc``
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Minimum
+     - Maximum
+   * - ``scan_in[3:0]``, ``dig_*``, ``spi_mosi``, ``spi_cs_n``
+     - input delay, ``smp_clk`` rising
+     - 4.0
+     - 16.0
+   * - ``scan_out[3:0]``, ``rec_data[7:0]``, ``rec_frame``
+     - output delay, ``smp_clk`` rising
+     - 0.0
+     - 16.0
+   * - ``rec_clk``, ``spi_miso``
+     - output delay, ``smp_clk`` falling
+     - 0.0
+     - 16.0
+   * - ``rst_n``, ``rec_ready``
+     - as in functional mode
+     -
+     - 10.0
 
 Reset and power-up
 ------------------
 
 1. Hold ``rst_n`` low while the supplies ramp. Keep ``test_mode`` and
    ``scan_en`` low, and ``spi_cs_n`` high.
-2. Start ``smp_clk`` and keep ``rst_n`` low for at least the minimum length
-   given in the Interface document.
-3. Release ``rst_n``. Before the first SPI frame, ``spi_cs_n`` must stay
-   high for the time given in the Interface document, because the chip
-   ignores SPI requests after a reset until it has seen ``spi_cs_n`` high.
+2. Start ``smp_clk`` and keep ``rst_n`` low for at least 20 ns. The reset is
+   asserted asynchronously, so ``smp_clk`` need not run while it is low.
+3. Release ``rst_n`` with ``smp_clk`` running. The core registers and the
+   datapath leave reset two ``smp_clk`` edges later, and the framer two
+   out_clk edges after that. Keep ``spi_cs_n`` high for at least 50 ns after
+   ``rst_n`` rises, because the chip ignores SPI requests after a reset until
+   it has seen ``spi_cs_n`` high.
 4. The first ``dig_marker`` after the reset aligns the frames to the second.
    Until then the time fields count from the reset and ``seconds`` is 0.
 
 A soft reset of the datapath or of the framer alone is issued through the
-CTRL register. Each cuts the current recorder frame, which the recorder must
-discard because it is shorter than its header says, and flags a gap in the
-next frame of each source. The recorder does not receive a word twice.
+CTRL register and lasts 16 ``smp_clk`` cycles. Each cuts the current recorder
+frame, which the recorder must discard because it is shorter than its header
+says, and flags a gap in the next frame of each source. The recorder does not
+receive a word twice.
+
+SPI
+---
+
+The SPI slave runs in mode 0, most significant bit first, with one 32-bit
+register access a frame. The host changes ``spi_mosi`` and ``spi_cs_n`` on
+the falling edge of ``spi_sck`` and samples ``spi_miso`` on the rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+   * - ``spi_sck`` period
+     - at least 40 ns (25 MHz)
+   * - ``spi_mosi`` and ``spi_cs_n`` change
+     - 16 ns (40% of the period) after a falling ``spi_sck`` edge
+   * - ``spi_miso`` valid
+     - at most 18 ns (45% of the period) after a falling ``spi_sck`` edge
+   * - Lead, lag and idle
+     - at least 40 ns each
+   * - Chip select setup and hold to ``spi_sck``
+     - at least 4 ns and 16 ns at the pins
+   * - ``spi_cs_n`` high after ``rst_n`` rises
+     - at least 50 ns
+   * - Read data on ``spi_miso``
+     - from the falling edge after the 24th rising edge, 60 ns of margin for a tracker register at 25 MHz
 
 Programming sequence
 --------------------
@@ -127,18 +308,124 @@ word between frames.
   data at half its capacity and tone records at a quarter of it at most.
 - During a stall each ring buffer holds 307.2 us of quasar data in whole
   blocks, and the record buffer holds 64 records, which is 41 us with eight
-  tones at the shortest dump interval. Beyond that, whole blocks and whole records are
-  discarded and counted. The next frame of that source carries the gap flag
-  and a new time stamp.
+  tones at the shortest dump interval. Beyond that, whole blocks and whole
+  records are discarded and counted. The next frame of that source carries
+  the gap flag and a new time stamp.
 
 Test mode and scan
 ------------------
 
 In operation ``test_mode`` and ``scan_en`` must be tied low. With both high,
 the chip is in scan shift. All clocks then come from the ``smp_clk`` pad at
-up to 25 MHz, all resets are held inactive, and the four chains run from
-``scan_in[3:0]`` to ``scan_out[3:0]``. Outside test mode ``scan_out`` is
-held low, so the pins may be left open on a board without a tester.
+up to 25 MHz, all resets are held inactive, and chain *k* runs from
+``scan_in[k]`` to ``scan_out[k]``. Outside test mode ``scan_out`` is held
+low, so the pins may be left open on a board without a tester.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan flops
+     - Lockup latches
+     - Shift cycles
+   * - 0
+     - 2,102
+     - 61
+     - 2,101
+   * - 1
+     - 2,101
+     - 29
+     - 2,101
+   * - 2
+     - 2,101
+     - 0
+     - 2,101
+   * - 3
+     - 2,101
+     - 24
+     - 2,101
+
+A falling-edge flop and the rising-edge flop after it pass a bit on within
+one cycle, so chain 0 shifts over 2,101 cycles although it holds 2,102
+flops. A full load takes 2,101 cycles, which is 84 us at 25 MHz. The chains
+and their lengths are those of the stitch listing of the final layout, and
+the scan shift check of the final netlist shifts a pattern through each of
+them.
+
+Power and static IR drop
+------------------------
+
+The power comes from the sign-off run of the routed chip (``runs/final2``,
+``runs/signoff.csv``) at the typical corner, with the activity of the
+sustained workload bench (``test=workload``) between 149,888 ns and
+395,648 ns of bench time. The static drop uses the same activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power (sign-off ``power_mw``)
+     - 95.4 mW
+   * - Power drawn from ``VDD`` in the drop analysis
+     - 66.2 mW
+   * - Worst static drop on ``VDD``
+     - 3.8 mV (0.31%)
+   * - Worst static drop on ``VSS``
+     - 1.8 mV (0.15%)
+   * - Limit per rail
+     - 3% (36 mV)
+
+The sources of the drop analysis are the [power] entries of
+``signoff/donegal_rsr.toml``, written by ``scripts/supply_feeds.tcl``. There
+is one point on each TopMetal2 strap where it leaves the core ring for the
+pad ring, 38 for ``VDD`` and 41 for ``VSS``. The pad cells are black boxes to the
+analysis, so their rails count as ideal. The drop along the pad ring, in the
+pads and in the package comes on top of these figures.
+
+Hand-off views
+--------------
+
+``make views`` runs ``flow/views.sh`` on ``build/flow/8_final.odb`` and
+writes the views into ``build/flow/views/``. Before it ends, it reads a copy
+of the netlist, the slow SPEF and each SDC in a folder of their own and
+checks that they time exactly as the database (worst setup and hold slack at
+the slow corner, both modes), and it reads each timing model back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Models
+   * - netlist
+     - ``donegal_rsr.v``
+     - the routed chip with its clock tree, hold buffers, tie cells, antenna diodes and pad cells. Fill, I/O fillers, corner cells and bond pads have no function and are left out.
+   * - layout
+     - ``donegal_rsr.gds``
+     - the whole die with metal fill, seal ring and bond pads, as ``flow/finish.tcl`` wrote it
+   * - abstract
+     - ``donegal_rsr.lef``
+     - the die outline, every port as a TopMetal2 pin on its bond pad, and the die obstructed on every routing layer
+   * - parasitics
+     - ``donegal_rsr_nominal.spef``, ``donegal_rsr_slow.spef``, ``donegal_rsr_typ.spef``, ``donegal_rsr_fast.spef``
+     - OpenRCX extraction with the kit's nominal rules. The slow and fast files scale every capacitance by 1.12 and 0.88 and keep the resistance.
+   * - timing models
+     - ``donegal_rsr_slow.lib``, ``donegal_rsr_typ.lib``, ``donegal_rsr_fast.lib``
+     - functional mode at each corner: setup and hold at the inputs, clock-to-output at the outputs, the clock-tree delay of ``smp_clk`` and ``spi_sck``, and ``rec_clk`` as an output of the falling ``smp_clk`` edge. Supplies are pg_pins at the corner's voltages.
+   * - constraints
+     - ``donegal_rsr_func.sdc``, ``donegal_rsr_shift.sdc``
+     - the SDC of each mode with the common part written in and the clocks propagated, so that each file stands alone
+
+Some figures of the views are estimates:
+
+- The slow and fast SPEF files and every delay in the slow and fast timing
+  models rest on the scaled nominal extraction, not on corner rules.
+- Paths through the SRAMs rest on the kit's Liberty abstracts of the macros.
+  At the fast corner the macro view is characterized at -55 C against -40 C
+  for the standard cells and pads.
+- The LEF is an abstract. It blocks the whole die, so it serves placement in
+  a package or a board view, not routing over the chip.
 
 Verification status
 -------------------
@@ -148,5 +435,16 @@ workload without loss, each reset alone and in mid-traffic, a recorder stall
 and SPI access at 25 MHz including the first frame after a reset
 (``doc/design_review.rst`` names the run for each finding). Timing at the
 pins, the power grid and its static IR drop, and the scan chains are judged
-on the routed chip; the README lists what the latest sign-off run passed and
-what is still open, with the run that gave each figure.
+on the routed chip. The README lists what the latest sign-off run passed,
+with the run that gave each figure. The chip is not signed off, and these
+open items concern integration:
+
+- The recorder outputs miss setup at the pins by up to 19 ps at the typical
+  and fast corners, and the ``rec_clk`` phase flop lands 162 ps ahead of its
+  fast-corner target. The window has 1.5 ns to 2.4 ns of hold slack, so the
+  phase is moved later.
+- The ``smp_clk`` skew at the slow corner is 0.915 ns against 0.6 ns.
+- One hold path at the fast corner misses by 39 fs.
+- DRC is not clean. Shapes of the second metal fill pass lie off the 5 nm
+  grid.
+- The static drop above holds the pad ring's rails ideal.
