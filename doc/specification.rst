@@ -128,7 +128,10 @@ carries ``dig_marker`` is sample 0 of the next second and has slot 0, so the
 first marker after a reset aligns the frames to the second. A second is
 6,250,000 frames, so later markers do not move the slot counter. Before the
 first marker, ``seconds`` is 0 and ``sample`` counts from the first sample
-after the datapath reset, whose slot is also 0.
+after the datapath reset, whose slot is also 0. When the markers stop,
+``seconds`` keeps its value and ``sample`` counts on past 99,999,999 and
+wraps at 2^32, 42.9 s after the last marker. The next marker sets
+``sample`` to 0 and advances ``seconds`` by one.
 
 Channelizer
 -----------
@@ -661,7 +664,8 @@ configuration lists them as such.
 
 The targets as built stand in ``flow/skew_schedule.tcl``. They are
 arrivals from the pad, at the slow and fast corners, set from the tree of the
-routed chip (runs/final1/record.rst):
+routed chip (runs/final1/record.rst and, for the phase flop,
+runs/final2/record.rst):
 
 .. list-table::
    :header-rows: 1
@@ -684,16 +688,50 @@ routed chip (runs/final1/record.rst):
      - 0.92 ns
      - 0.75 ns ahead of the unscheduled sinks at the slow corner
    * - ``rec_clk`` phase flop (falling edge)
-     - 2.76 ns
-     - 1.39 ns
-     - 0.10 ns ahead of the out_clk sinks at the slow corner and 0.055 ns
-       after them at the fast one, where the recorder window was centred
+     - 3.78 ns
+     - 1.69 ns
+     - derived from the recorder window at the pins, below
 
-The unscheduled sinks landed at about 2.75 ns (slow) and 1.23 ns (fast)
-after the tree, so the phase flop sits ahead of the falling edge at the
-ordinary sinks rather than the +1.0 ns first estimated: the forwarded clock's
-pad and the output pads' delays set its place, and the recorder window
-judges it at the pins.
+The phase flop sets where the ``rec_clk`` edges fall in the recorder window.
+Moving it later by d at the slow corner raises the setup slack of the window
+and lowers its hold slack by d there, by about 0.62 d at the typical corner
+and by about 0.45 d at the fast one, because the delay in front of the flop
+shrinks with the corner. The window is wider at the fast corner than at the
+slow one, so no single place centres all three corners. We set the target
+that makes the smallest of the six slacks as large as possible. The routed
+chip of the earlier targets (2.76 ns and 1.228 ns at the flop) measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack (ns)
+     - Hold slack (ns)
+     - Share of a slow-corner move
+   * - slow
+     - 0.019
+     - 1.461
+     - 1
+   * - typical
+     - -0.051
+     - 2.000
+     - 0.62
+   * - fast
+     - -0.050
+     - 2.360
+     - 0.45
+
+The slow hold slack (1.461 - d) and the fast setup slack (-0.050 + 0.45 d)
+bind, and they meet at d = 1.04 ns, where both are 0.42 ns and typical has
+0.57 ns of setup and 1.36 ns of hold. The slow target is therefore 2.76 +
+1.04 = 3.80 ns, taken as 3.78 ns, and the fast target is what the same move
+gives there, 1.228 + 0.47 = 1.69 ns. The phase flop then sits about 0.25 ns
+after the falling edge at the ordinary sinks, close to the +1.0 ns of the
+first estimate less the falling-edge excess of the input pad.
+
+The typical corner has no target. It is judged by the recorder window at the
+pins, whose setup and hold slacks sign-off reports at that corner, and the
+clock report shows the arrival of the phase flop there for information.
 
 A script of the flow checks each corner of the routed database. It reports the
 insertion and skew of the unscheduled sinks in each domain, and for each
@@ -868,7 +906,7 @@ to be read. It covers the surviving mutant of the entry write enable.
 These are not covered:
 
 - bit 27 and above of ``sample``, which are set only when markers stop for
-  1.34 s, a case that this specification does not describe,
+  1.34 s or more, far beyond a bench run,
 - a chip reset during the data bits of a read. The RTL then sends the bits
   shifted before the reset and zeros after it, while the Interface document
   says that such a frame reads as zero,
