@@ -112,21 +112,26 @@ unit:
 # CI
 # The bench, coverage, mutants and the flow through placement, with the
 # constraints held to the locked limits on the placed database.
-ci: unit place check-floorplan check-floorplan-bad xprop-rtl xprop-bad
+ci: unit place check-floorplan check-floorplan-bad xprop-rtl xprop-bad formal-queue
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb --out build/signoff/early
 
 # SIGN-OFF
 # The scan shift runs on the final netlist, with its tree and hold buffers.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, and
+# RUN names the folder under runs/ that takes the hand-off reports.
 # Every check runs, and the target fails at the end if any of them failed.
+RUN ?= final3
 signoff: gds views
 	status=0; \
-	$(MAKE) -k back-checks check-floorplan xprop || status=1; \
+	$(MAKE) -k back-checks check-floorplan xprop formal-queue chip-select chip-select-bad || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(BUILD)/8_final.odb || status=1; \
+	$(MAKE) handoff-docs RUN=$(RUN) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/donegal_rsr || status=1; \
 	exit $$status
 
 # Clock tree, routing and finishing
 include flow/back.mk
 include flow/own.mk
+include flow/handoff.mk
+include flow/checks.mk
