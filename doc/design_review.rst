@@ -31,12 +31,12 @@ updated as runs land.
      - The divider and its test mux input form an early scheduled group. The
        out_clk sinks are balanced to the ``smp_clk`` arrival.
      - Clock report on the routed database at each corner
-       (``runs/final2``): out_clk sinks 2.98 ns mean against 2.87 ns for
-       smp_clk at the slow corner, latest sink 3.42 ns, divider offset
-       -1.71 ns. Sign-off hold on the ``smp_clk`` to out_clk paths at all
+       (``runs/final3``): out_clk sinks 3.18 ns mean against 3.06 ns for
+       smp_clk at the slow corner, latest sink 3.43 ns, divider offset
+       -1.84 ns. Sign-off hold on the ``smp_clk`` to out_clk paths at all
        three corners.
-     - run; insertion and offsets met, hold met on these paths (smp_clk skew
-       at the slow corner open, ``runs/final2``)
+     - run and passed (``runs/final3``, commit 1501d64): insertion, skew and
+       the divider group met at every corner, hold met
    * - R2
      - A two-flop ``rst_n`` synchronizer on sck releases only after two sck
        edges, which fall inside the first frame. The first command after
@@ -70,9 +70,9 @@ updated as runs land.
        the SDC, which come from the range of the pad tables. The DDR budget
        uses the 10 pF delays.
      - Sign-off electrical checks and port budgets at three corners
-       (``runs/final2``)
-     - run; electrical passes, recorder output setup misses by up to 19 ps
-       at the typical and fast corners (open)
+       (``runs/final3``)
+     - run and passed (``runs/final3``, commit 1501d64): electrical passes,
+       recorder outputs met with at least 0.309 ns at every corner
    * - R5
      - The digitizer figures read either as a stable window or as output
        delays. Under both readings the early capture clock had been set for
@@ -81,9 +81,11 @@ updated as runs land.
      - The figures are input delays of 1.0 ns (min) and 5.5 ns (max),
        captured on the next edge. The capture group has a target per corner.
      - Sign-off port budgets and hold at three corners, skew-schedule report
-       on the routed database (``runs/final2``)
-     - run and passed (capture group within 70 ps of target at both
-       corners, digitizer port paths met)
+       on the routed database (``runs/final3``)
+     - run and passed (capture group within 33 ps of target at slow and
+       26 ps at fast, digitizer port paths met); its offset from the
+       ordinary sinks is 2.025 ns at the slow corner against 2.0 ns (open,
+       README)
    * - R6
      - Eight tones that dump in the same frame need 32 record words in 16
        cycles against one write a cycle, so 16 words are lost.
@@ -130,9 +132,11 @@ updated as runs land.
        transition of ``smp_clk`` in the SDC. Targets are stated and checked
        per corner.
      - Skew-schedule report at each corner and the recorder port budget
-       (``runs/final2``)
-     - run; phase flop 162 ps early at the fast corner and recorder setup
-       short by 19 ps (open: the phase targets move later)
+       (``runs/final3``); the targets are derived from the measured window
+       in the specification's clock section
+     - run and passed (``runs/final3``, commit 1501d64): phase flop 11 ps
+       from its slow target and 34 ps from its fast one, window slack at
+       least 0.278 ns at every corner
    * - R11
      - Two 1024x32 buffers side by side (1,411 um) do not fit the east half
        of the core, the north row with the record buffer needs 2,154 um, and

@@ -355,7 +355,7 @@ them.
 Power and static IR drop
 ------------------------
 
-The power comes from the sign-off run of the routed chip (``runs/final2``,
+The power comes from the sign-off run of the routed chip (``runs/final3``,
 ``runs/signoff.csv``) at the typical corner, with the activity of the
 sustained workload bench (``test=workload``) between 149,888 ns and
 395,648 ns of bench time. The static drop uses the same activity.
@@ -366,13 +366,13 @@ sustained workload bench (``test=workload``) between 149,888 ns and
    * - Figure
      - Value
    * - Power (sign-off ``power_mw``)
-     - 95.4 mW
+     - 96.4 mW
    * - Power drawn from ``VDD`` in the drop analysis
-     - 66.2 mW
+     - 67.1 mW
    * - Worst static drop on ``VDD``
-     - 3.8 mV (0.31%)
+     - 4.1 mV (0.34%)
    * - Worst static drop on ``VSS``
-     - 1.8 mV (0.15%)
+     - 2.1 mV (0.18%)
    * - Limit per rail
      - 3% (36 mV)
 
@@ -439,12 +439,14 @@ on the routed chip. The README lists what the latest sign-off run passed,
 with the run that gave each figure. The chip is not signed off, and these
 open items concern integration:
 
-- The recorder outputs miss setup at the pins by up to 19 ps at the typical
-  and fast corners, and the ``rec_clk`` phase flop lands 162 ps ahead of its
-  fast-corner target. The window has 1.5 ns to 2.4 ns of hold slack, so the
-  phase is moved later.
-- The ``smp_clk`` skew at the slow corner is 0.915 ns against 0.6 ns.
-- One hold path at the fast corner misses by 39 fs.
-- DRC is not clean. Shapes of the second metal fill pass lie off the 5 nm
-  grid.
+- The sign-off check of constrained paths asks a bound on the ``sck`` copy
+  of ``spi_cs_n`` at the three ``smp_clk`` synchronizer pins, which the
+  16 ns input delay of the interface does not allow within the 10 ns
+  limit. The paths themselves are bounded through the ``smp_clk`` copy,
+  and ``make chip-select`` checks them.
+- The capture flops sit 2.025 ns ahead of the ordinary sinks at the slow
+  corner against the 2.0 ns offset limit. Their own target, and the hold at
+  the digitizer pins, are met.
+- The latest unscheduled sink is 74 ps inside the 3.5 ns insertion limit at
+  the slow corner.
 - The static drop above holds the pad ring's rails ideal.

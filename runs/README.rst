@@ -97,6 +97,28 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - 60,196 and 2,992 diodes
      - ``final2/record.rst``
+   * - tree trials at global route (four)
+     - on the placement of 549a2fe
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 3.86
+     - not counted
+     - ``final3/record.rst``, ``final3/tree_trials.txt``
+   * - closure run from a fresh checkout, record and release runs
+     - 1501d64 (RTL of 6030c18), figures in bd28c49
+     - GDS, full ``signoff run --release``
+     - +0.309 at sign-off (all modes and corners)
+     - 0
+     - +0.067 at sign-off
+     - 0
+     - DRC and LVS pass (extra rules not run at release)
+     - 3.86
+     - 60,590 and 2,987 diodes
+     - ``final3/record.rst``
 
 The rec_clk figures are the nine DDR recorder outputs, which cannot be judged
 before the clock tree: with ideal clocks the forwarded clock has no latency,
