@@ -83,7 +83,7 @@ Closed:
 - In the sign-off runs of the routed chip every check passes but `constrained`, which is open on one tool row (record run: 26 pass, `drc` and `lvs` left to the release run; release run: 29 pass, `constrained` fails under the release bars).
 - Own checks, each seen to fail on a bad input and all run by `make signoff`: floorplan and scan targets, four-state reset simulation, the queue proof, the chip-select check, scan shift through every chain of the final netlist, clock report at three corners (insertion, skew, schedule, recorder window), hold-buffer budget with the core utilization, TopMetal2 spacing. All pass but the capture offset of the clock report.
 - Hand-off views: `make views` writes the netlist, GDS, abstract LEF, SPEF and a Liberty model at each corner, and the SDC of each mode, and checks that the views time as the database does.
-- CI (`.ci/run`, `make ci`) runs in about 8 minutes.
+- CI (`.ci/run`, `make ci`) runs in about 7 minutes (6 min 55 s on commit 27c0095).
 
 Open (each in `signoff/pending` or below):
 - The `constrained` item and the capture offset above.
