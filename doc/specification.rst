@@ -642,8 +642,13 @@ The reasons in more detail:
   would land at 3.9 to 4.5 ns. Clocking the divider about 1.7 ns early
   brings them level with the ``smp_clk`` sinks.
 - Capture flops. The hold derivation under Port timing allows about 1.0 ns
-  from the pin. The target is set so that the target plus the 150 ps
-  tolerance stays under that bound at each corner.
+  from the pin before layout. On the routed chip of release 1.0 the group
+  sat at 1.03 ns at the slow corner with 0.495 ns of hold slack at the pins
+  (the library hold time of the scan flop is negative), so hold allows
+  about 1.5 ns there. The unscheduled sinks' mean rose to 3.06 ns after the
+  ECO lifted early leaves, which put the group 2.025 ns ahead of them. The
+  target of 1.15 ns keeps that offset about 0.1 ns under 2.0 ns, and hold
+  above 0.2 ns even at the late end of the 150 ps tolerance.
 - Banks. With the read data registered at once, the read path (5.15 ns of
   access, then the wire to the first register in the tracker) has about 3 ns
   of slack at an ordinary clock arrival. The offset is held in reserve for
@@ -664,8 +669,8 @@ configuration lists them as such.
 
 The targets as built stand in ``flow/skew_schedule.tcl``. They are
 arrivals from the pad, at the slow and fast corners, set from the tree of the
-routed chip (runs/final1/record.rst and, for the phase flop,
-runs/final2/record.rst):
+routed chip (runs/final1/record.rst; for the phase flop,
+runs/final2/record.rst; for the capture flops, runs/final3/record.rst):
 
 .. list-table::
    :header-rows: 1
@@ -680,9 +685,10 @@ runs/final2/record.rst):
      - what a tap straight from the clock root gives; the out_clk tree behind
        the divider takes 1.7 ns at the slow corner
    * - capture flops
-     - 1.05 ns
-     - 0.42 ns
-     - the hold bound at the pins, as above
+     - 1.15 ns
+     - 0.47 ns
+     - between the hold bound at the pins and the 2.0 ns offset limit, as
+       above
    * - state and predicts banks
      - 2.00 ns
      - 0.92 ns

@@ -29,9 +29,9 @@ $(BUILD)/6_route.odb: $(STAMPS)/route
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/6_route.log flow/route.tcl
 
-# An ECO round writes its input unchanged when nothing is left to repair. The
-# rounds go on until one finds nothing, so that the last repair is checked on
-# the wires of its own reroute.
+# An ECO round writes its input unchanged when nothing is left to repair, or
+# when its repairs changed no cell. The rounds go on until one ends so, so
+# that the last repair is checked on the wires of its own reroute.
 $(BUILD)/7_eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS) $(BUILD)/eco
 	input=$(BUILD)/6_route.odb; \

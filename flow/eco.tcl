@@ -117,8 +117,25 @@ proc electrical_violators {} {
   close $handle
   return [lsort -unique $pins]
 }
-set violators [electrical_violators]
-puts "ECO: [llength $violators] pins over the slew or capacitance limit on extracted wires"
+# Pad nets and clock nets are left to the tree and the pads, so only pins on
+# other nets count as work for the round.
+proc repairable {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} { error "ECO: no pin $name" }
+  set net [get_nets -of_objects $pin]
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net isSpecial] || [$db_net getSigType] eq "CLOCK"} { return 0 }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq "" || [string match sg13g2_IOPad* [get_property [get_cells -of_objects $driver] ref_name]]} { return 0 }
+  return 1
+}
+set violators {}
+set left_alone 0
+foreach name [electrical_violators] {
+  if {[repairable $name]} { lappend violators $name } else { incr left_alone }
+}
+puts "ECO: [llength $violators] pins over the slew or capacitance limit on extracted wires,\
+ $left_alone more on pad or clock nets left alone"
 
 # SCHEDULE TRIM
 # The tree was tuned on estimated wires, and routed taps came out up to
@@ -182,8 +199,7 @@ set crowded 0
 foreach db_net [sta::find_all_clk_nets] {
   if {[llength [$db_net getITerms]] > 9} { incr crowded }
 }
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {[llength $trims] == 0 && [llength $early_leaves] == 0 && $crowded == 0 && $electrical == 0 && \
+if {[llength $trims] == 0 && [llength $early_leaves] == 0 && $crowded == 0 && [llength $violators] == 0 && \
     $setup >= 0.0 && $hold >= 0.0 && \
     [dict size $hold_endpoints] == 0} {
   puts "ECO: schedule met, no setup or hold violation left, the routed database stands"
@@ -231,12 +247,8 @@ set strengthened 0
 foreach name $violators {
   # An exact lookup: a pattern with escaped brackets missed the SRAMs' bus pins.
   set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} { error "ECO: no pin $name" }
   set net [get_nets -of_objects $pin]
-  set db_net [sta::sta_to_db_net $net]
-  if {[$db_net isSpecial] || [$db_net getSigType] eq "CLOCK"} { continue }
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {$driver eq "" || [string match sg13g2_IOPad* [get_property [get_cells -of_objects $driver] ref_name]]} { continue }
+  set driver [get_pins -of_objects $net -filter "direction == output"]
   if {[dict exists $::strong [get_full_name $net]]} { continue }
   set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_drive \
     -net_name eco_drive -location [pin_xy $driver]]
@@ -354,6 +366,24 @@ report_worst_slack -min -digits 3
 # tree in the routes it was given.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# A round whose repairs changed no cell writes its input as it stands: what
+# the checks above found (a leaf lift smaller than the smallest delay cell,
+# a hold endpoint without setup room) is then beyond what the ECO repairs,
+# and another reroute would change nothing.
+set changed [llength $rewired]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+if {[llength [$block getInsts]] != [dict size $before]} { incr changed }
+if {$changed == 0} {
+  puts "ECO: the repairs changed no cell, the routed database stands"
+  file copy -force $eco_in $eco_out
+  exit
+}
 
 # A resized cell may now overlap its locked neighbours, so it is set free.
 foreach inst $locked {

@@ -19,11 +19,19 @@
 # fast, phase flop at 2.760 and 1.228 ns), slow hold and fast setup meet at
 # 0.42 ns when the flop moves 1.04 ns later at the slow corner.
 #
+# The capture flops had 0.495 ns of hold slack at the pins at the slow corner
+# with the group at 1.03 ns (release 1.0), so hold allows about 1.5 ns there.
+# The ECO's lift of early leaves raised the mean of the unscheduled sinks to
+# 3.06 ns, which put the group 2.025 ns ahead of them against the 2.0 ns
+# limit. The target of 1.15 ns keeps it about 0.1 ns inside that limit and
+# leaves about 0.35 ns of hold; the fast target is what the same delay gives
+# there (about 0.45 of the slow-corner move).
+#
 #   group    edge  slow  fast  sinks                                   reason
 set skew_schedule {
   {divider   rise  1.16  0.60  {driver *u_out_mux.u_mux/A0
                                 pins *u_out_mux.u_mux/A1}               {keeps out_clk under 3.5 ns and level with the smp_clk sinks}}
-  {capture   rise  1.05  0.42  {loads dig_*}                           {hold at the digitizer pins binds at the slow corner}}
+  {capture   rise  1.15  0.47  {loads dig_*}                           {hold at the digitizer pins binds at the slow corner}}
   {banks     rise  2.00  0.92  {pins *u_state_a.u_macro/A_CLK
                                 pins *u_state_b.u_macro/A_CLK
                                 pins *u_predicts.u_macro/A_CLK}         {read access and the wire to the first register}}
