@@ -886,12 +886,15 @@ The sweeps apply each reset at its minimum length: ``rst_n`` low for 20 ns,
 
 - ``spi_reset_sweep`` moves ``rst_n`` in 10 ns steps from 40 ns before a
   write request to 120 ns after it, and from 30 ns before a read request to
-  the ready sample 350 ns after it. It raises ``spi_cs_n`` 60 to 410 ns after
+  the ready sample 350 ns after it, then in 50 ns steps through the data
+  bits of the read up to 1,600 ns after the request (steps that fall on a
+  falling ``spi_sck`` edge left out). It raises ``spi_cs_n`` 60 to 410 ns after
   a read request and 20 to 90 ns after the 48th rising edge of a write, and
   lowers ``rst_n`` up to 20 ns either side of ``spi_cs_n`` rising. Every
   frame starts at a random phase of ``smp_clk``. A write that meets a chip
   reset must leave SCRATCH at zero, and a read that meets one must return
-  zero. A write with less than the 40 ns lag may be lost but is never
+  zero, or, once its data bits have started, the bits sent before the reset
+  and zeros after them. A write with less than the 40 ns lag may be lost but is never
   changed, and one with the full lag must land. The frame after each of
   these must work.
 - ``ring_reset_sweep`` gives 21 framer resets and then, after a first one,
@@ -913,9 +916,6 @@ These are not covered:
 
 - bit 27 and above of ``sample``, which are set only when markers stop for
   1.34 s or more, far beyond a bench run,
-- a chip reset during the data bits of a read. The RTL then sends the bits
-  shifted before the reset and zeros after it, while the Interface document
-  says that such a frame reads as zero,
 - the record buffer in ``ring_reset_sweep``, because ``soft_reset`` ends with
   the tracker reset and no tone running.
 

@@ -903,6 +903,7 @@ module rsr_tb;
     logic [31:0] kept;
     logic [31:0] value;
     logic [14:0] address;
+    int cut;
 
     // Chip reset across a write
     for (int offset = -4; offset <= 12; offset++) begin
@@ -922,6 +923,29 @@ module rsr_tb;
       expect_read(ID, ID_VALUE, 32'hFFFF_FFFF, $sformatf("first read after rst_n %0d ns from a read request",
                                                          10 * offset));
     end
+
+    // Chip reset across the data bits of a read
+    // Data bit j leaves on the falling edge READY_SAMPLE + 4 j steps after
+    // the request. The bits sent before rst_n falls are the word's, and every
+    // later bit is zero. Offsets that fall on a falling edge are left out,
+    // since either value may leave there.
+    cut = 0;
+    for (int offset = READY_SAMPLE + 1; offset <= READY_SAMPLE + 4 * 32; offset += 5) begin
+      int sent;
+      logic [31:0] expected;
+      if ((offset - READY_SAMPLE) % 4 == 0) continue;
+      cut++;
+      sent = (offset - READY_SAMPLE) / 4 + 1;
+      expected = sent >= 32 ? ID_VALUE : ID_VALUE & ~(32'hFFFF_FFFF >> sent);
+      reset_in_frame(1'b1, ID, 32'h0, offset, data);
+      if (data != expected) begin
+        fail($sformatf("read with rst_n %0d ns from its request gave 0x%08x, not the first %0d bits 0x%08x",
+                       10 * offset, data, sent, expected));
+      end
+      expect_read(ID, ID_VALUE, 32'hFFFF_FFFF, $sformatf("first read after rst_n %0d ns into the read data",
+                                                         10 * offset));
+    end
+    $display("spi_reset_sweep: %0d reads cut by rst_n in their data bits", cut);
 
     // SPI clear across a read
     // A cut read still runs on the register bus, so the next frame reads

@@ -56,9 +56,12 @@ Each reset alone
 Transfers in progress
 ~~~~~~~~~~~~~~~~~~~~~
 
-- An SPI frame that overlaps a chip reset writes nothing and reads as zero.
-  After the chip reset the core takes no SPI request until it has seen
-  ``spi_cs_n`` high, because the SPI logic kept running through the reset. A
+- An SPI frame that overlaps a chip reset writes nothing. A read reads as
+  zero when ``rst_n`` falls before its first data bit leaves. When it falls
+  during the data bits, the bits already sent are the register's and every
+  later bit is zero, because the reset clears the read word but not the SPI
+  logic. A host discards any frame that overlapped a reset. After the chip
+  reset the core takes no SPI request until it has seen ``spi_cs_n`` high, because the SPI logic kept running through the reset. A
   write with ``rst_n`` low from bit 5 to bit 14 would otherwise still take
   effect, since its request rises at bit 48 after the reset has ended. A
   request that is already high when the core leaves reset is ignored as well.

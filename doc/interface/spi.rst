@@ -158,4 +158,5 @@ Raising ``spi_cs_n`` ends a frame at any bit.
 - A read frame ended after its 16th rising edge still performs the read on
   the register bus. Only reads of TIME_SECONDS have a side effect in the core
   registers. The next frame is not affected.
-- A frame that overlaps a chip reset writes nothing and reads as zero.
+- A frame that overlaps a chip reset writes nothing. A read whose data bits
+  had started keeps the bits already sent, and the rest are zero (Resets).
