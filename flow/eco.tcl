@@ -160,12 +160,22 @@ foreach row $skew_schedule {
 # EARLY LEAVES ON EXTRACTED WIRES
 # Gated branches are short and grew less from estimate to route than the
 # main tree, so their registers came in up to 0.2 ns ahead of its mean. A
-# leaf whose first sink is more than 0.45 ns ahead of the latest ordinary
-# sink of its clock gets delay in front of its buffer, so that the first
-# sink comes 0.4 ns ahead of it.
+# leaf whose first sink is more than 0.5 ns ahead of the latest ordinary
+# sink of its clock gets delay, so that the first sink comes 0.45 ns ahead
+# of it: 0.1 ns inside the 0.6 ns skew limit, while each lift also raises
+# the mean that the early groups' offsets count from (runs/final4). The
+# delay goes in front of the buffer when the buffer drives only those
+# sinks. A buffer that also drives other buffers or clock gates gets the
+# delay in front of its register pins alone: delayed at its input, it took
+# a lifted leaf below it 0.5 ns too late.
+#
+# LATE LEAVES
+# A buffer with a sink within 50 ps of the 3.5 ns insertion limit at the
+# slow corner is sized up from sg13g2_buf_8 to sg13g2_buf_16.
 set scheduled {}
 foreach row $skew_schedule { lappend scheduled {*}[schedule_sinks [lindex $row 4]] }
 set early_leaves {}
+set late_leaves {}
 foreach clock {smp_clk out_clk} {
   set leaves {}
   set latest 0.0
@@ -180,15 +190,26 @@ foreach clock {smp_clk out_clk} {
     if {![is_buffer $cell]} { continue }
     dict lappend leaves [get_full_name $cell] [list $pin $arrival]
   }
+  set count 0
   dict for {leaf entries} $leaves {
-    set first [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
-    if {$first >= $latest - 0.45} { continue }
+    set arrivals [lmap entry $entries {lindex $entry 1}]
+    set first [tcl::mathfunc::min {*}$arrivals]
+    set last [tcl::mathfunc::max {*}$arrivals]
+    if {$last > 3.45 && [get_property [get_cells $leaf] ref_name] eq "sg13g2_buf_8"} {
+      lappend late_leaves $leaf
+    }
+    if {$first >= $latest - 0.5} { continue }
     set pins [lmap entry $entries {lindex $entry 0}]
-    set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
-    lappend early_leaves [list $leaf $clock $pins [expr {$mean + ($latest - 0.4 - $first)}]]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $entries]}]
+    set output [get_pins -of_objects [get_cells $leaf] -filter "direction == output"]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    set alone [expr {[llength $loads] == [llength $pins]}]
+    lappend early_leaves [list $leaf $clock $pins [expr {$mean + ($latest - 0.45 - $first)}] $alone]
+    incr count
   }
-  puts [format "ECO: %s latest ordinary sink at %.3f ns, %d leaves to delay" $clock $latest [llength $early_leaves]]
+  puts [format "ECO: %s latest ordinary sink at %.3f ns, %d leaves to delay" $clock $latest $count]
 }
+puts "ECO: [llength $late_leaves] leaf buffers with a sink over 3.45 ns to size up"
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -199,7 +220,7 @@ set crowded 0
 foreach db_net [sta::find_all_clk_nets] {
   if {[llength [$db_net getITerms]] > 9} { incr crowded }
 }
-if {[llength $trims] == 0 && [llength $early_leaves] == 0 && $crowded == 0 && [llength $violators] == 0 && \
+if {[llength $trims] == 0 && [llength $early_leaves] == 0 && [llength $late_leaves] == 0 && $crowded == 0 && [llength $violators] == 0 && \
     $setup >= 0.0 && $hold >= 0.0 && \
     [dict size $hold_endpoints] == 0} {
   puts "ECO: schedule met, no setup or hold violation left, the routed database stands"
@@ -234,9 +255,18 @@ foreach trim $trims {
   puts [format "ECO: %s brought to %.3f ns" $group [mean_arrival $sinks smp_clk $edge]]
 }
 
+foreach leaf $late_leaves {
+  replace_cell [get_cells $leaf] sg13g2_buf_16
+}
+if {[llength $late_leaves] > 0} { read_parasitics }
+
 foreach entry $early_leaves {
-  lassign $entry leaf clock pins target
-  tune_delay eco_leaf_delay [get_pins -of_objects [get_cells $leaf] -filter "direction == input"] $pins $clock rise $target
+  lassign $entry leaf clock pins target alone
+  if {$alone} {
+    tune_delay eco_leaf_delay [get_pins -of_objects [get_cells $leaf] -filter "direction == input"] $pins $clock rise $target
+  } else {
+    tune_delay eco_leaf_delay $pins $pins $clock rise $target
+  }
   puts [format "ECO: leaf %s brought to %.3f ns" $leaf [mean_arrival $pins $clock rise]]
 }
 
