@@ -171,7 +171,10 @@ foreach row $skew_schedule {
 #
 # LATE LEAVES
 # A buffer with a sink within 50 ps of the 3.5 ns insertion limit at the
-# slow corner is sized up from sg13g2_buf_8 to sg13g2_buf_16.
+# slow corner is sized up from sg13g2_buf_8 to sg13g2_buf_16, and so is the
+# buffer that drives it. Sized up alone, six leaves on one branch took 10
+# ps each and loaded the branch, so that their sibling came 30 ps later and
+# passed 3.5 ns (runs/final4).
 set scheduled {}
 foreach row $skew_schedule { lappend scheduled {*}[schedule_sinks [lindex $row 4]] }
 set early_leaves {}
@@ -195,8 +198,14 @@ foreach clock {smp_clk out_clk} {
     set arrivals [lmap entry $entries {lindex $entry 1}]
     set first [tcl::mathfunc::min {*}$arrivals]
     set last [tcl::mathfunc::max {*}$arrivals]
-    if {$last > 3.45 && [get_property [get_cells $leaf] ref_name] eq "sg13g2_buf_8"} {
-      lappend late_leaves $leaf
+    if {$last > 3.45} {
+      set input [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
+      set parent [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+      foreach cell [list [get_cells $leaf] $parent] {
+        if {[get_property $cell ref_name] eq "sg13g2_buf_8" && [lsearch -exact $late_leaves [get_full_name $cell]] < 0} {
+          lappend late_leaves [get_full_name $cell]
+        }
+      }
     }
     if {$first >= $latest - 0.5} { continue }
     set pins [lmap entry $entries {lindex $entry 0}]
@@ -209,7 +218,7 @@ foreach clock {smp_clk out_clk} {
   }
   puts [format "ECO: %s latest ordinary sink at %.3f ns, %d leaves to delay" $clock $latest $count]
 }
-puts "ECO: [llength $late_leaves] leaf buffers with a sink over 3.45 ns to size up"
+puts "ECO: [llength $late_leaves] leaf and branch buffers above a sink over 3.45 ns to size up"
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
