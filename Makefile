@@ -68,13 +68,13 @@ pictures: $(BUILD)/4_place.odb
 	klayout -zz -r scripts/layout_picture.py -rd dump=$(BUILD)/pictures \
 	  -rd layout_png=runs/place/layout.png -rd congestion_png=runs/place/congestion.png
 
-# The final layout, for the README and runs/final2
+# The final layout, for the README and the run folder named by RUN
 pictures-final: $(BUILD)/8_final.odb
-	@mkdir -p runs/final2
+	@mkdir -p runs/$(RUN)
 	PICTURE_DB=$< PICTURE_DIR=$(BUILD)/pictures_final QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $(LOGS)/pictures_final.log scripts/layout_dump.tcl
 	klayout -zz -r scripts/layout_picture.py -rd dump=$(BUILD)/pictures_final \
-	  -rd layout_png=runs/final2/layout.png -rd congestion_png=runs/final2/congestion.png
+	  -rd layout_png=runs/$(RUN)/layout.png -rd congestion_png=runs/$(RUN)/congestion.png
 
 # Excerpts of the placement reports for the run record
 record: check-floorplan pictures
@@ -121,7 +121,7 @@ ci: unit place check-floorplan check-floorplan-bad xprop-rtl xprop-bad formal-qu
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, and
 # RUN names the folder under runs/ that takes the hand-off reports.
 # Every check runs, and the target fails at the end if any of them failed.
-RUN ?= final3
+RUN ?= final4
 signoff: gds views
 	status=0; \
 	$(MAKE) -k back-checks check-floorplan xprop formal-queue chip-select chip-select-bad || status=1; \

@@ -17,6 +17,26 @@ foreach inst [$block getInsts] {
 if {$spacers == 0} { error "no filler cells in 7_eco.odb" }
 check_placement
 
+# UNIQUE NAMES
+# The delay cells that the tree and the ECO insert take numbered names from
+# one counter and their nets from another, so a cell can share its name with
+# a net. The netlist then declares a wire and an instance of one name, which
+# Verilog readers refuse, and parasitics land on the wrong object (66 cells
+# in runs/final4). Such a cell gets the suffix _cell.
+set net_names {}
+foreach net [$block getNets] { dict set net_names [$net getName] 1 }
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $net_names $name]} { continue }
+  set new ${name}_cell
+  if {[$block findInst $new] ne "NULL" || [dict exists $net_names $new] || ![$inst rename $new]} {
+    error "cannot rename cell $name, whose name a net also has"
+  }
+  incr renamed
+}
+puts "Unique names: $renamed cells renamed that shared a name with a net"
+
 # BOND PADS
 # The flow platform's 70 um bond pad goes into the database, one on the outer
 # edge of each pad cell, centred on it, and joined to the pad's net. Drawn in
