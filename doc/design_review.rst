@@ -31,11 +31,11 @@ updated as runs land.
      - The divider and its test mux input form an early scheduled group. The
        out_clk sinks are balanced to the ``smp_clk`` arrival.
      - Clock report on the routed database at each corner
-       (``runs/final3``): out_clk sinks 3.18 ns mean against 3.06 ns for
-       smp_clk at the slow corner, latest sink 3.43 ns, divider offset
-       -1.84 ns. Sign-off hold on the ``smp_clk`` to out_clk paths at all
+       (``runs/final4``): out_clk sinks 3.23 ns mean against 3.10 ns for
+       smp_clk at the slow corner, latest sink 3.45 ns, divider offset
+       -1.86 ns. Sign-off hold on the ``smp_clk`` to out_clk paths at all
        three corners.
-     - run and passed (``runs/final3``, commit 1501d64): insertion, skew and
+     - run and passed (``runs/final4``, commit 988bbb8): insertion, skew and
        the divider group met at every corner, hold met
    * - R2
      - A two-flop ``rst_n`` synchronizer on sck releases only after two sck
@@ -49,7 +49,8 @@ updated as runs land.
        ``+then=spi_reset_sweep``, which moves ``rst_n`` and the SPI clear
        across every cycle of the request and ready handshake
      - run and passed (bench, commit 2e867af), and the sweep on
-       the RTL of 6030c18
+       the RTL of 6030c18; since 65e2afd the sweep also moves ``rst_n``
+       through the data bits of a read
    * - R3
      - With eight tones, one tone retuned in mid-frame gives nine arrivals
        for eight start slots. All slots are used, so the extra wait never
@@ -70,9 +71,11 @@ updated as runs land.
        the SDC, which come from the range of the pad tables. The DDR budget
        uses the 10 pF delays.
      - Sign-off electrical checks and port budgets at three corners
-       (``runs/final3``)
-     - run and passed (``runs/final3``, commit 1501d64): electrical passes,
-       recorder outputs met with at least 0.309 ns at every corner
+       (``runs/final4``)
+     - run and passed (``runs/final4``, commit 988bbb8): the output pad
+       pins pass, recorder outputs met with at least 0.24 ns at every
+       corner; ``electrical`` fails on one other pin, the core side of the
+       ``scan_en`` input pad (README)
    * - R5
      - The digitizer figures read either as a stable window or as output
        delays. Under both readings the early capture clock had been set for
@@ -81,11 +84,10 @@ updated as runs land.
      - The figures are input delays of 1.0 ns (min) and 5.5 ns (max),
        captured on the next edge. The capture group has a target per corner.
      - Sign-off port budgets and hold at three corners, skew-schedule report
-       on the routed database (``runs/final3``)
-     - run and passed (capture group within 33 ps of target at slow and
-       26 ps at fast, digitizer port paths met); its offset from the
-       ordinary sinks is 2.025 ns at the slow corner against 2.0 ns (open,
-       README)
+       on the routed database (``runs/final4``)
+     - run and passed (``runs/final4``, commit 988bbb8): capture group within
+       77 ps of its target at slow and 42 ps at fast, offset from the
+       ordinary sinks 1.951 ns at slow, digitizer port paths met
    * - R6
      - Eight tones that dump in the same frame need 32 record words in 16
        cycles against one write a cycle, so 16 words are lost.
@@ -112,7 +114,8 @@ updated as runs land.
      - ``+test=soft_reset``, and ``+then=ring_reset_sweep``, which moves
        both soft resets across the commit of every ring one cycle at a time
      - run and passed (bench, commit 2e867af), and the sweep on
-       the RTL of 6030c18
+       the RTL of 6030c18; since 65e2afd the sweep also moves ``rst_n``
+       through the data bits of a read
    * - R9
      - Rewriting the eight predicts words of a running tone over SPI takes
        about 23 us (144 samples), during which samples use a mix of old and
@@ -132,11 +135,11 @@ updated as runs land.
        transition of ``smp_clk`` in the SDC. Targets are stated and checked
        per corner.
      - Skew-schedule report at each corner and the recorder port budget
-       (``runs/final3``); the targets are derived from the measured window
+       (``runs/final4``); the targets are derived from the measured window
        in the specification's clock section
-     - run and passed (``runs/final3``, commit 1501d64): phase flop 11 ps
-       from its slow target and 34 ps from its fast one, window slack at
-       least 0.278 ns at every corner
+     - run and passed (``runs/final4``, commit 988bbb8): phase flop 12 ps
+       from its slow target and 39 ps from its fast one, window slack at
+       least 0.211 ns at every corner
    * - R11
      - Two 1024x32 buffers side by side (1,411 um) do not fit the east half
        of the core, the north row with the record buffer needs 2,154 um, and
@@ -209,7 +212,8 @@ updated as runs land.
        ``+then=spi_reset_sweep`` with ``rst_n`` from 40 ns before to 120 ns
        after a write request
      - run and passed (bench, commit 2e867af), and the sweep on
-       the RTL of 6030c18
+       the RTL of 6030c18; since 65e2afd the sweep also moves ``rst_n``
+       through the data bits of a read
 
 The first review also recomputed several budgets of the plan and found them
 sound: the queue schedule for every fixed set of eight tones in sixteen slots

@@ -355,7 +355,7 @@ them.
 Power and static IR drop
 ------------------------
 
-The power comes from the sign-off run of the routed chip (``runs/final3``,
+The power comes from the sign-off run of the routed chip (``runs/final4``,
 ``runs/signoff.csv``) at the typical corner, with the activity of the
 sustained workload bench (``test=workload``) between 149,888 ns and
 395,648 ns of bench time. The static drop uses the same activity.
@@ -366,13 +366,13 @@ sustained workload bench (``test=workload``) between 149,888 ns and
    * - Figure
      - Value
    * - Power (sign-off ``power_mw``)
-     - 96.4 mW
+     - 98.1 mW
    * - Power drawn from ``VDD`` in the drop analysis
-     - 67.1 mW
+     - 68.9 mW
    * - Worst static drop on ``VDD``
-     - 4.1 mV (0.34%)
+     - 4.2 mV (0.35%)
    * - Worst static drop on ``VSS``
-     - 2.1 mV (0.18%)
+     - 2.1 mV (0.17%)
    * - Limit per rail
      - 3% (36 mV)
 

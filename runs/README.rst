@@ -119,6 +119,28 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - 60,590 and 2,987 diodes
      - ``final3/record.rst``
+   * - closure run 4, ECO of 9807b4e and of fe7641d (stopped)
+     - 9807b4e, fe7641d (RTL of 6030c18)
+     - ECO rounds 2 and 4
+     - -0.461 before the first round's repair
+     - not timed
+     - not timed
+     - 0 at global route
+     - not run
+     - 3.86
+     - not counted
+     - ``final4/record.rst``
+   * - closure run 4 from a fresh checkout, record run
+     - 988bbb8 (RTL of 6030c18)
+     - GDS, full ``signoff run --record``
+     - +0.119 at sign-off (all modes and corners)
+     - 0
+     - +0.073 at sign-off
+     - 0
+     - DRC (with the extra rules) and LVS pass
+     - 3.86
+     - 61,913 and 3,028 diodes
+     - ``final4/record.rst``
 
 The rec_clk figures are the nine DDR recorder outputs, which cannot be judged
 before the clock tree: with ideal clocks the forwarded clock has no latency,

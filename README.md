@@ -9,25 +9,32 @@ third-order PLLs, records four chosen channels into ring buffers, and streams
 frames and tone records to the recorder over a DDR byte bus. It is
 programmed over SPI.
 
-![Final layout](runs/final3/layout.png)
+![Final layout](runs/final4/layout.png)
 
-The picture is the routed chip of release 1.0 (run record
-`runs/final3/record.rst`): pad ring, the four ring buffers in the east, the
-record buffer between them, the state and predicts banks upright beside the
-tracker, the channelizer in the west. Registers are coloured by unit.
+The picture is the routed chip of closure run 4 (run record
+`runs/final4/record.rst`, commit 988bbb8): pad ring, the four ring buffers
+in the east, the record buffer between them, the state and predicts banks
+upright beside the tracker, the channelizer in the west. Registers are
+coloured by unit.
 
-## Release 1.0
+## State
 
-Release 1.0 is commit bd28c49: the frozen RTL of 6030c18 with the flow of
-1501d64, and the figures that the run of that flow recorded. It contains
-the RTL, the testbench and its cases, the flow from synthesis to GDS, the
-constraints of both modes, the sign-off configuration, the hand-off views
-(`make views`) and the integration notes (`doc/integration.rst`,
-`doc/skew_schedule.rst`). Sign-off is the `signoff` command, and the design
-is **not signed off**: the release run (`signoff run --release` on
-bd28c49) ends `SIGNOFF FAIL donegal_rsr (not signed off): 29 passed;
-failed: constrained`, since the release bars fail an open item. The listed
-misses are:
+The design is **not signed off**. Two layouts stand:
+
+- **Closure run 4** (commit 988bbb8, figures recorded in 9686f5d): the frozen RTL of
+  6030c18 with the flow of 988bbb8, built from a fresh checkout. Every own
+  check passes, the clock report included (insertion, skew, schedule and
+  offsets at three corners). `signoff run --record` passes 27 checks,
+  DRC and LVS among them, and fails two: `electrical`, where the input pad
+  of `scan_en` drives its core net with 1.208 ns of slew at the slow corner
+  against 1.2 ns, and `constrained`, open on one tool row. No release run
+  was made on it.
+- **Release 1.0** (commit bd28c49, `runs/final3`): the same RTL with the
+  flow of 1501d64. Its release run passes 29 checks and fails `constrained`
+  on the same tool row; its own clock report missed the capture offset at
+  the slow corner (2.025 ns against 2.0 ns).
+
+The listed misses of closure run 4:
 
 - `constrained`, one item (tool): the check asks a bound on the `sck` copy
   of `spi_cs_n` into the three `smp_clk` synchronizer pins, but that copy
@@ -35,63 +42,62 @@ misses are:
   10 ns limit on `set_max_delay` can hold. The same paths keep the 10 ns
   bound through the pin's `smp_clk` copy, with 7.6 ns to spare at the slow
   corner, and `make chip-select` checks them in its place.
-- Own clock report: the capture group sits 2.025 ns ahead of the ordinary
-  sinks at the slow corner against 2.0 ns, because the ECO's lift of early
-  leaves raised the mean of the ordinary sinks by about 0.09 ns. A capture
-  target of 1.10 ns (inside the hold bound at the pins) would clear it and
-  needs the tree stage again.
-- The ECO rounds end without a round that changes nothing (below), so the
-  last round's reroute of 6 nets is checked by sign-off alone.
+- `electrical`: `u_pad_s_scan_en.u_io/p2c` at 1.208 ns of slew (func and
+  shift, slow corner; limit 1.2 ns). The pin went over in the first ECO
+  round, and the ECO leaves every net driven by a pad cell alone: the rule
+  keeps it off the pads' board side, and catches the core side of the
+  input pads too. The fix is to skip only nets on a top-level port, so that
+  the core side of an input pad gets its strong buffer like any other net;
+  it needs the ECO stage again and was not run.
+- The ECO's fourth and last round still lifted five leaves and rerouted two
+  nets, so that reroute is checked by sign-off alone.
 
 ## Targets and results
 
-Every figure is from the closure run of commit 1501d64 in a fresh checkout
-(`runs/final3`): the flow, the own checks and `signoff run --record`
-(figures committed as bd28c49), then the release run `signoff run
---release` on bd28c49 in the same build.
+Every figure is from closure run 4 (`runs/final4`), commit 988bbb8: the
+flow in a fresh checkout, the own checks, and `signoff run --record` on
+every check (figures in `runs/signoff.csv`, commit 9686f5d).
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, sustained workload | 1000 samples per kcycle | 1000 | `runs/final3` bench, 1501d64 |
-| Lost samples with the recorder ready | 0 | 0 | `runs/final3` bench, 1501d64 |
-| Setup, both modes, slow, typical and fast corners | >= 0 | +0.309 ns (worst: `rec_frame` at fast), `slack` 36 of 36 | `runs/final3`, 1501d64 |
-| Hold, both modes, three corners | >= 0 | +0.067 ns (fast) | `runs/final3`, 1501d64 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met (`electrical` 19 of 19) | `runs/final3`, 1501d64 |
-| Clock-pin slew at typical | <= 150 ps | met (`clocks` 13 of 13) | `runs/final3`, 1501d64 |
-| Insertion delay, unscheduled sinks | <= 3.5 ns | 3.426 ns slow (out_clk), 2.225 ns typical, 1.530 ns fast | `runs/final3` clock report, 1501d64 |
-| Skew per domain | <= 0.6 ns | smp_clk 0.459, 0.340, 0.270 ns; out_clk 0.435, 0.308, 0.232 ns (slow, typical, fast); sck 0.017 ns | `runs/final3` clock report, 1501d64 |
-| Scheduled groups | within 150 ps of target, offset <= 2.0 ns | every group within 61 ps of its target at slow and 44 ps at fast; capture offset 2.025 ns at slow (**miss**) | `runs/final3` clock report, 1501d64 |
-| Recorder window at the pins (setup, hold) | >= 0 | 0.838 and 0.498 ns slow, 0.454 and 1.401 ns typical, 0.278 and 1.969 ns fast | `runs/final3` clock report, 1501d64 |
-| Hold buffers | < 8% of standard-cell area | 1.52% (988 cells) | `runs/final3/hold_buffers.txt`, 1501d64 |
-| Static IR drop per rail | <= 3% | VDD 0.34% (4.1 mV), VSS 0.18%, fed at the pad ring | `runs/final3`, 1501d64 |
-| Power, sustained workload | none | 96.4 mW | `runs/final3`, 1501d64 |
-| DRC, LVS | clean | DRC passes (main deck and density; the release run leaves the kit's extra rules out at this size, and they passed with this fill pass on the database of 549a2fe); LVS passes | `runs/final3` release run, bd28c49 |
-| Die outline | <= 7,470,000 um2 | 7,463,300 um2 (3,084 x 2,420 um) | `runs/final3`, 1501d64 |
-| Utilization | 56% at RTL freeze | 58.2% placed, 61.2% final with tree and hold buffers | `runs/final3`, 1501d64 |
-| Standard cells | about 32,000 planned, 64,000 ceiling | 60,590 in the final layout (6,012 of them tie cells) and 2,987 antenna diodes | `runs/final3`, 1501d64 |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20, 2 survivors listed below | `runs/final3`, 1501d64 |
-| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 items | `runs/final3`, 1501d64 |
-| Line and branch coverage | 90% | 100% and 100%, three written exclusions | `runs/final3`, 1501d64 |
+| Throughput, sustained workload | 1000 samples per kcycle | 1000 | `runs/final4` bench, 988bbb8 |
+| Lost samples with the recorder ready | 0 | 0 | `runs/final4` bench, 988bbb8 |
+| Setup, both modes, slow, typical and fast corners | >= 0 | +0.119 ns (worst: a tracker path at slow), `slack` 36 of 36 | `runs/final4`, 988bbb8 |
+| Hold, both modes, three corners | >= 0 | +0.073 ns (fast) | `runs/final4`, 988bbb8 |
+| Slew, capacitance, fanout | Liberty and SDC limits | one pin over (**miss**): `scan_en` pad core pin 1.208 ns against 1.2 ns at slow; `electrical` 17 of 19 | `runs/final4`, 988bbb8 |
+| Clock-pin slew at typical | <= 150 ps | met (`clocks` 13 of 13) | `runs/final4`, 988bbb8 |
+| Insertion delay, unscheduled sinks | <= 3.5 ns | 3.446 ns slow (out_clk), 2.246 ns typical, 1.566 ns fast | `runs/final4` clock report, 988bbb8 |
+| Skew per domain | <= 0.6 ns | smp_clk 0.508, 0.376, 0.317 ns; out_clk 0.436, 0.313, 0.235 ns (slow, typical, fast); sck 0.019 ns | `runs/final4` clock report, 988bbb8 |
+| Scheduled groups | within 150 ps of target, offset <= 2.0 ns | every group within 91 ps of its target at slow and 42 ps at fast; largest offset 1.951 ns (capture, slow) | `runs/final4` clock report, 988bbb8 |
+| Recorder window at the pins (setup, hold) | >= 0 | 0.743 and 0.594 ns slow, 0.375 and 1.479 ns typical, 0.211 and 2.036 ns fast | `runs/final4` clock report, 988bbb8 |
+| Hold buffers | < 8% of standard-cell area | 2.43% (1,660 cells) | `runs/final4/hold_buffers.txt`, 988bbb8 |
+| Static IR drop per rail | <= 3% | VDD 0.35% (4.2 mV), VSS 0.17% (2.1 mV), fed at the pad ring | `runs/final4`, 988bbb8 |
+| Power, sustained workload | none | 98.1 mW | `runs/final4`, 988bbb8 |
+| DRC, LVS | clean | DRC passes (main deck, the kit's extra rules and density; 852 markers inside the pad cells, where a bond pad meets its I/O cell, are not counted by the tool); LVS passes | `runs/final4`, 988bbb8 |
+| Die outline | <= 7,470,000 um2 | 7,463,300 um2 (3,084 x 2,420 um) | `runs/final4`, 988bbb8 |
+| Utilization | 56% at RTL freeze | 58.1% placed, 61.8% final with tree and hold buffers | `runs/final4`, 988bbb8 |
+| Standard cells | about 32,000 planned, 64,000 ceiling | 61,913 in the final layout (6,012 of them tie cells) and 3,028 antenna diodes | `runs/final4`, 988bbb8 |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20, 2 survivors listed below | `runs/final4`, 988bbb8 |
+| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 items | `runs/final4`, 988bbb8 |
+| Line and branch coverage | 90% | 100% and 100%, three written exclusions | `runs/final4`, 988bbb8 |
 
 ## Status
 
 Closed:
 - Specification, interface, design notes, the skew schedule, the integration notes and the review table (`doc/`). RTL freeze is declared at commit 6030c18, and the RTL is unchanged since.
 - Full-size RTL of every unit, with bit-exact Python models (`model/`) and unit benches (`tests/unit/`).
-- Top-level testbench: twelve runs pass on the RTL, and on the synthesized and final netlists, including the reset sweeps across the SPI handshake and the ring commit.
+- Top-level testbench: twelve runs pass on the RTL, and on the synthesized and final netlists, including the reset sweeps across the SPI handshake (now through the data bits of a read) and the ring commit.
 - Synthesis, scan (four chains of 2,101 or 2,102 flops), pad ring, floorplan, power grid, placement, the clock tree with the skew schedule, routing, the ECO rounds, fill, seal ring, bond pads and GDS, all by `make`.
-- In the sign-off runs of the routed chip every check passes but `constrained`, which is open on one tool row (record run: 26 pass, `drc` and `lvs` left to the release run; release run: 29 pass, `constrained` fails under the release bars).
-- Own checks, each seen to fail on a bad input and all run by `make signoff`: floorplan and scan targets, four-state reset simulation, the queue proof, the chip-select check, scan shift through every chain of the final netlist, clock report at three corners (insertion, skew, schedule, recorder window), hold-buffer budget with the core utilization, TopMetal2 spacing. All pass but the capture offset of the clock report.
+- Own checks, each seen to fail on a bad input and all run by `make signoff`: floorplan and scan targets, four-state reset simulation, the queue proof, the chip-select check, scan shift through every chain of the final netlist, clock report at three corners (insertion, skew, schedule, offsets, recorder window), hold-buffer budget with the core utilization, TopMetal2 spacing. All pass on closure run 4.
 - Hand-off views: `make views` writes the netlist, GDS, abstract LEF, SPEF and a Liberty model at each corner, and the SDC of each mode, and checks that the views time as the database does.
 - CI (`.ci/run`, `make ci`) runs in about 7 minutes (6 min 55 s on commit 27c0095).
 
 Open (each in `signoff/pending` or below):
-- The `constrained` item and the capture offset above.
-- The ECO rounds do not end on a round that changes nothing: 15 pins on pad and clock nets stay over the slew or capacitance limit on extracted wires (sign-off `electrical` passes on them), and 26 leaves stay under the lift threshold by less than the smallest delay cell. The fourth round's reroute of 6 nets is therefore checked only by sign-off. The stop test should count only what the ECO repairs.
-- The latest unscheduled sink is 74 ps under the 3.5 ns insertion limit at the slow corner (out_clk, 3.426 ns).
+- The `constrained` item and the `scan_en` pad slew above.
+- The ECO rounds of closure run 4 did not reach a round that stands: the fourth lifted five leaves. Each leaf lift is judged on the wires of the round before, with the new nets unextracted, so lifted leaves land up to tens of ps off their aim and a few are lifted again in the next round.
+- The latest unscheduled sink is 54 ps under the 3.5 ns insertion limit at the slow corner (out_clk, 3.446 ns). The routed tree's late side came 0.3 ns after its estimate (0.32 ns in this run, against 0.24 ns in `runs/final3`), and the ECO sizes up late leaves and their branch buffers to hold it.
 - The cell count is 1.9 times the planned 32,000, mostly in the tracker, whose per-tone state follows from the accumulator widths that the Doppler rates require, and in the tie cells that scan flops without a reset need.
-- Two mutant survivors remain. Bit 27 of the frame time stuck at 0 (11, `rsr_pfb`) shows only after 2^27 samples without a marker, 1.34 s at 100 MHz, which would take over 20 minutes of simulation. The specification now says what the time does without markers, but nothing presets the counter, so no bench run gets there. The write enable of queue entry 0 stuck at 1 (95, `rsr_tracker_queue`) overwrites only a free entry, or the head on the edge that pops it. `tests/formal/queue_overwrite` proves on the tracker by k-induction (sby, smtbmc with z3) that an entry written without an accepted push is never read while it holds a sample, and the proof fails on a tracker that lets a full queue wait (`make formal-queue`). Sign-off still counts 95 as a survivor.
-- A chip reset during the data bits of an SPI read: the RTL sends the bits shifted before the reset and zeros after it, while the interface document says that such a frame reads as zero. The reset sweep stops at the ready sample, so this case is untested.
+- Two mutant survivors remain. Bit 27 of the frame time stuck at 0 (11, `rsr_pfb`) shows only after 2^27 samples without a marker, 1.34 s at 100 MHz, which would take over 20 minutes of simulation. The specification says what the time does without markers, but nothing presets the counter, so no bench run gets there. The write enable of queue entry 0 stuck at 1 (95, `rsr_tracker_queue`) overwrites only a free entry, or the head on the edge that pops it. `tests/formal/queue_overwrite` proves on the tracker by k-induction (sby, smtbmc with z3) that an entry written without an accepted push is never read while it holds a sample, and the proof fails on a tracker that lets a full queue wait (`make formal-queue`). Sign-off still counts 95 as a survivor.
 - The static drop treats the pad ring's rails as ideal: the pads are black boxes to the analysis, so the sources are the 38 VDD and 41 VSS straps that reach the pad ring (`scripts/supply_feeds.tcl`).
 
 ## Building
