@@ -90,7 +90,7 @@ Closed:
 - Synthesis, scan (four chains of 2,101 or 2,102 flops), pad ring, floorplan, power grid, placement, the clock tree with the skew schedule, routing, the ECO rounds, fill, seal ring, bond pads and GDS, all by `make`.
 - Own checks, each seen to fail on a bad input and all run by `make signoff`: floorplan and scan targets, four-state reset simulation, the queue proof, the chip-select check, scan shift through every chain of the final netlist, clock report at three corners (insertion, skew, schedule, offsets, recorder window), hold-buffer budget with the core utilization, TopMetal2 spacing. All pass on closure run 4.
 - Hand-off views: `make views` writes the netlist, GDS, abstract LEF, SPEF and a Liberty model at each corner, and the SDC of each mode, and checks that the views time as the database does.
-- CI (`.ci/run`, `make ci`) runs in about 7 minutes (6 min 55 s on commit 27c0095).
+- CI (`.ci/run`, `make ci`) runs in about 7 minutes (6 min 21 s for `.ci/run` on commit c08d8af with an empty HOME and build folder).
 
 Open (each in `signoff/pending` or below):
 - The `constrained` item and the `scan_en` pad slew above.
