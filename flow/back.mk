@@ -35,12 +35,12 @@ $(BUILD)/6_route.odb: $(STAMPS)/route
 $(BUILD)/7_eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS) $(BUILD)/eco
 	input=$(BUILD)/6_route.odb; \
-	for round in 1 2 3 4; do \
+	for round in 1 2 3 4 5; do \
 	  ECO_IN=$$input ECO_OUT=$(BUILD)/eco/round$$round.odb \
 	    $(OPENROAD) -log $(LOGS)/7_eco_$$round.log flow/eco.tcl || exit 1; \
 	  input=$(BUILD)/eco/round$$round.odb; \
 	  if grep -q 'the routed database stands' $(LOGS)/7_eco_$$round.log; then break; fi; \
-	  if [ $$round = 4 ]; then echo "ECO: round 4 still repaired, its reroute is not checked"; fi; \
+	  if [ $$round = 5 ]; then echo "ECO: round 5 still repaired, its reroute is not checked"; fi; \
 	done; \
 	cp $$input $@
 

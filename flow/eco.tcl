@@ -117,16 +117,20 @@ proc electrical_violators {} {
   close $handle
   return [lsort -unique $pins]
 }
-# Pad nets and clock nets are left to the tree and the pads, so only pins on
-# other nets count as work for the round.
+# Nets on a top-level port (the board side of a pad, whose load the board
+# sets) and clock nets (left to the tree) are not the ECO's, so only pins
+# on other nets count as work for the round. The core side of an input pad
+# is: in runs/final4 the scan_en pad's core pin came out at 1.208 ns on a
+# net that the ECO had left alone for its pad driver.
 proc repairable {name} {
   set pin [sta::find_pin $name]
   if {$pin eq "NULL" || $pin eq ""} { error "ECO: no pin $name" }
   set net [get_nets -of_objects $pin]
   set db_net [sta::sta_to_db_net $net]
   if {[$db_net isSpecial] || [$db_net getSigType] eq "CLOCK"} { return 0 }
+  if {[llength [$db_net getBTerms]] > 0} { return 0 }
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {$driver eq "" || [string match sg13g2_IOPad* [get_property [get_cells -of_objects $driver] ref_name]]} { return 0 }
+  if {$driver eq ""} { return 0 }
   return 1
 }
 set violators {}
@@ -135,7 +139,7 @@ foreach name [electrical_violators] {
   if {[repairable $name]} { lappend violators $name } else { incr left_alone }
 }
 puts "ECO: [llength $violators] pins over the slew or capacitance limit on extracted wires,\
- $left_alone more on pad or clock nets left alone"
+ $left_alone more on port or clock nets left alone"
 
 # SCHEDULE TRIM
 # The tree was tuned on estimated wires, and routed taps came out up to
@@ -269,15 +273,36 @@ foreach leaf $late_leaves {
 }
 if {[llength $late_leaves] > 0} { read_parasitics }
 
+# For a mixed leaf, tune_delay first puts a buffer in front of the register
+# pins and then delay cells in front of that buffer. Where no delay cell
+# fits the lift, the buffer alone stays behind: in runs/final4 it did so
+# in rounds 3 and 4 on the same five leaves, each round a new cell and a
+# reroute with no lift. Such a buffer is taken out again, so that a lift
+# smaller than the smallest delay cell changes no cell.
+proc drop_idle_driver {pin} {
+  global before
+  set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set name [get_full_name $cell]
+  if {![string match eco_leaf_delay_driver* $name] || [dict exists $before $name]} { return 0 }
+  set input [get_nets -of_objects [get_pins $name/A]]
+  set upstream [get_full_name [get_cells -of_objects [get_pins -of_objects $input -filter "direction == output"]]]
+  if {![dict exists $before $upstream]} { return 0 }
+  remove_delay_cell $name
+  eval $::refresh_parasitics
+  return 1
+}
+set idle_drivers 0
 foreach entry $early_leaves {
   lassign $entry leaf clock pins target alone
   if {$alone} {
     tune_delay eco_leaf_delay [get_pins -of_objects [get_cells $leaf] -filter "direction == input"] $pins $clock rise $target
   } else {
     tune_delay eco_leaf_delay $pins $pins $clock rise $target
+    incr idle_drivers [drop_idle_driver [lindex $pins 0]]
   }
   puts [format "ECO: leaf %s brought to %.3f ns" $leaf [mean_arrival $pins $clock rise]]
 }
+puts "ECO: $idle_drivers leaf drivers with no delay cell behind them taken out again"
 
 # Buffers for slew and capacitance go in ahead of the timing repair, so
 # that hold repair sees the faster paths that they make.
