@@ -288,7 +288,6 @@ proc drop_idle_driver {pin} {
   set upstream [get_full_name [get_cells -of_objects [get_pins -of_objects $input -filter "direction == output"]]]
   if {![dict exists $before $upstream]} { return 0 }
   remove_delay_cell $name
-  eval $::refresh_parasitics
   return 1
 }
 set idle_drivers 0
@@ -302,6 +301,10 @@ foreach entry $early_leaves {
   }
   puts [format "ECO: leaf %s brought to %.3f ns" $leaf [mean_arrival $pins $clock rise]]
 }
+# The leaves' nets get their parasitics back once for all the removals:
+# read after each one, the two corners' SPEF took 1.3 GB a minute, and the
+# round was stopped by the kernel at 44 GB.
+if {$idle_drivers > 0} { eval $refresh_parasitics }
 puts "ECO: $idle_drivers leaf drivers with no delay cell behind them taken out again"
 
 # Buffers for slew and capacitance go in ahead of the timing repair, so
