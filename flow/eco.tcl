@@ -273,39 +273,15 @@ foreach leaf $late_leaves {
 }
 if {[llength $late_leaves] > 0} { read_parasitics }
 
-# For a mixed leaf, tune_delay first puts a buffer in front of the register
-# pins and then delay cells in front of that buffer. Where no delay cell
-# fits the lift, the buffer alone stays behind: in runs/final4 it did so
-# in rounds 3 and 4 on the same five leaves, each round a new cell and a
-# reroute with no lift. Such a buffer is taken out again, so that a lift
-# smaller than the smallest delay cell changes no cell.
-proc drop_idle_driver {pin} {
-  global before
-  set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-  set name [get_full_name $cell]
-  if {![string match eco_leaf_delay_driver* $name] || [dict exists $before $name]} { return 0 }
-  set input [get_nets -of_objects [get_pins $name/A]]
-  set upstream [get_full_name [get_cells -of_objects [get_pins -of_objects $input -filter "direction == output"]]]
-  if {![dict exists $before $upstream]} { return 0 }
-  remove_delay_cell $name
-  return 1
-}
-set idle_drivers 0
 foreach entry $early_leaves {
   lassign $entry leaf clock pins target alone
   if {$alone} {
     tune_delay eco_leaf_delay [get_pins -of_objects [get_cells $leaf] -filter "direction == input"] $pins $clock rise $target
   } else {
     tune_delay eco_leaf_delay $pins $pins $clock rise $target
-    incr idle_drivers [drop_idle_driver [lindex $pins 0]]
   }
   puts [format "ECO: leaf %s brought to %.3f ns" $leaf [mean_arrival $pins $clock rise]]
 }
-# The leaves' nets get their parasitics back once for all the removals:
-# read after each one, the two corners' SPEF took 1.3 GB a minute, and the
-# round was stopped by the kernel at 44 GB.
-if {$idle_drivers > 0} { eval $refresh_parasitics }
-puts "ECO: $idle_drivers leaf drivers with no delay cell behind them taken out again"
 
 # Buffers for slew and capacitance go in ahead of the timing repair, so
 # that hold repair sees the faster paths that they make.
