@@ -1,9 +1,10 @@
-.PHONY: cts route eco finish gds views back-checks clock-report clock-report-bad hold-buffers \
+.PHONY: cts route eco eco-setup finish gds views back-checks clock-report clock-report-bad hold-buffers \
   hold-buffers-bad tm2-spacing tm2-spacing-bad
 
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/7_eco.odb
+eco-setup: $(BUILD)/7_setup.odb
 finish: $(BUILD)/8_final.odb
 gds: $(BUILD)/8_final.gds
 
@@ -17,7 +18,10 @@ $(STAMPS)/route: flow/route.tcl flow/layers.tcl $(CONSTRAINTS) $(BUILD)/5_cts.od
 $(STAMPS)/eco: flow/eco.tcl flow/hold_check.tcl flow/skew_schedule.tcl flow/layers.tcl $(CONSTRAINTS) $(BUILD)/6_route.odb FORCE
 	$(stamp)
 
-$(STAMPS)/finish: flow/finish.tcl flow/metal_fill.py $(BUILD)/7_eco.odb FORCE
+$(STAMPS)/eco_setup: flow/eco_setup.tcl flow/hold_check.tcl flow/layers.tcl $(CONSTRAINTS) $(BUILD)/7_eco.odb FORCE
+	$(stamp)
+
+$(STAMPS)/finish: flow/finish.tcl flow/metal_fill.py $(BUILD)/7_setup.odb FORCE
 	$(stamp)
 
 # STAGES
@@ -43,6 +47,12 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco
 	  if [ $$round = 5 ]; then echo "ECO: round 5 still repaired, its reroute is not checked"; fi; \
 	done; \
 	cp $$input $@
+
+# The last setup misses on the routed database: weak drivers of long routes
+# on near-critical paths get a buffer beside them (flow/eco_setup.tcl).
+$(BUILD)/7_setup.odb: $(STAMPS)/eco_setup
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/7_setup.log flow/eco_setup.tcl
 
 $(BUILD)/8_final.odb $(BUILD)/8_final.gds &: $(STAMPS)/finish
 	@mkdir -p $(LOGS)

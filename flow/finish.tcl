@@ -3,7 +3,7 @@ set tech $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(THREADS)
 
-read_db $build/7_eco.odb
+read_db $build/7_setup.odb
 set block [ord::get_db_block]
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 
@@ -14,7 +14,7 @@ set spacers 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr spacers }
 }
-if {$spacers == 0} { error "no filler cells in 7_eco.odb" }
+if {$spacers == 0} { error "no filler cells in 7_setup.odb" }
 check_placement
 
 # UNIQUE NAMES
