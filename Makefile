@@ -124,7 +124,7 @@ ci: unit place check-floorplan check-floorplan-bad xprop-rtl xprop-bad formal-qu
 RUN ?= final4
 signoff: gds views
 	status=0; \
-	$(MAKE) -k back-checks check-floorplan xprop formal-queue chip-select chip-select-bad || status=1; \
+	$(MAKE) -k back-checks eco-setup-bad check-floorplan xprop formal-queue chip-select chip-select-bad || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(BUILD)/8_final.odb || status=1; \
 	$(MAKE) handoff-docs RUN=$(RUN) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/donegal_rsr || status=1; \

@@ -1,4 +1,4 @@
-.PHONY: cts route eco eco-setup finish gds views back-checks clock-report clock-report-bad hold-buffers \
+.PHONY: cts route eco eco-setup eco-setup-bad finish gds views back-checks clock-report clock-report-bad hold-buffers \
   hold-buffers-bad tm2-spacing tm2-spacing-bad
 
 cts: $(BUILD)/5_cts.odb
@@ -53,6 +53,19 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco
 $(BUILD)/7_setup.odb: $(STAMPS)/eco_setup
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/7_setup.log flow/eco_setup.tcl
+
+# Bad case: with the slew limit out of reach nothing is repaired, and the
+# check must fail on the ECO's database, whose slow corner the stage exists
+# to repair (-0.050 ns in runs/final5).
+eco-setup-bad: $(BUILD)/7_eco.odb
+	@mkdir -p $(BUILD)/eco_setup_bad $(LOGS)
+	@ln -sf ../7_eco.odb $(BUILD)/eco_setup_bad/7_eco.odb
+	@if FLOW_BUILD=$(BUILD)/eco_setup_bad SETUP_ECO_SLEW=100 $(OPENROAD) -log $(LOGS)/7_setup_bad.log \
+	  flow/eco_setup.tcl > $(LOGS)/7_setup_bad.out 2>&1; then \
+	  echo "FAIL eco-setup passed the ECO database with nothing repaired"; exit 1; fi
+	@grep -q "negative slack on the new wires" $(LOGS)/7_setup_bad.out || \
+	  { echo "FAIL eco-setup-bad stopped for another reason, see $(LOGS)/7_setup_bad.out"; exit 1; }
+	@echo "PASS eco-setup fails on the ECO database with nothing repaired"
 
 $(BUILD)/8_final.odb $(BUILD)/8_final.gds &: $(STAMPS)/finish
 	@mkdir -p $(LOGS)

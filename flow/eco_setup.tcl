@@ -19,7 +19,9 @@ set build $::env(FLOW_BUILD)
 set flow [file dirname [info script]]
 set_thread_count $::env(THREADS)
 set setup_margin 0.150
-set slew_limit 0.800
+# SETUP_ECO_SLEW raises the slew limit for the bad case (make eco-setup-bad):
+# with nothing repaired, the check below must fail on the ECO's database.
+set slew_limit [expr {[info exists ::env(SETUP_ECO_SLEW)] ? $::env(SETUP_ECO_SLEW) : 0.800}]
 set work $build/eco_setup
 file mkdir $work
 
@@ -82,59 +84,58 @@ foreach path $paths {
   }
 }
 puts "Setup ECO: [dict size $weak] drivers over $slew_limit ns of slew on those paths"
-if {[dict size $weak] == 0} {
-  puts "Setup ECO: nothing to repair, the routed database stands"
-  file copy -force $build/7_eco.odb $build/7_setup.odb
-  exit
-}
-
 set block [ord::get_db_block]
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-}
-global_route -start_incremental
-dict for {name figures} $weak {
-  lassign $figures slew endpoint
-  set pin [sta::find_pin $name]
-  set net [get_nets -of_objects $pin]
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_setup -net_name eco_setup \
-    -location [list [um $x] [um $y]]
-  puts [format "Setup ECO: %s at %.3f ns of slew gets a buffer (path to %s)" $name $slew $endpoint]
-}
-detailed_placement
-set touched {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  if {[dict exists $before [$inst getName]]} { continue }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "Setup ECO: [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $build/reports/7_setup_congestion.rpt
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
-}
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-detailed_route -output_drc $build/reports/7_setup_drc.rpt -droute_end_iter 64 -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+if {[dict size $weak] == 0} {
+  puts "Setup ECO: nothing to repair, the routed database is checked as it stands"
+  file copy -force $build/7_eco.odb $work/repaired.odb
+} else {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  global_route -start_incremental
+  dict for {name figures} $weak {
+    lassign $figures slew endpoint
+    set pin [sta::find_pin $name]
+    set net [get_nets -of_objects $pin]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_setup -net_name eco_setup \
+      -location [list [um $x] [um $y]]
+    puts [format "Setup ECO: %s at %.3f ns of slew gets a buffer (path to %s)" $name $slew $endpoint]
+  }
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    if {[dict exists $before [$inst getName]]} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "Setup ECO: [dict size $touched] nets rerouted"
+  global_route -end_incremental -congestion_report_file $build/reports/7_setup_congestion.rpt
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+  }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $build/reports/7_setup_drc.rpt -droute_end_iter 64 -verbose 1
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $build/reports/7_setup_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  check_antennas -report_file $build/reports/7_setup_antenna.txt
+  write_db $work/repaired.odb
 }
-check_antennas -report_file $build/reports/7_setup_antenna.txt
-write_db $work/repaired.odb
 
 # CHECK ON THE NEW WIRES
 # Setup and hold at each corner and mode, each in a session of its own.
