@@ -31,11 +31,11 @@ updated as runs land.
      - The divider and its test mux input form an early scheduled group. The
        out_clk sinks are balanced to the ``smp_clk`` arrival.
      - Clock report on the routed database at each corner
-       (``runs/final4``): out_clk sinks 3.23 ns mean against 3.10 ns for
+       (``runs/final5``): out_clk sinks 3.23 ns mean against 3.10 ns for
        smp_clk at the slow corner, latest sink 3.45 ns, divider offset
        -1.86 ns. Sign-off hold on the ``smp_clk`` to out_clk paths at all
        three corners.
-     - run and passed (``runs/final4``, commit 988bbb8): insertion, skew and
+     - run and passed (``runs/final5``, commit da914b3): insertion, skew and
        the divider group met at every corner, hold met
    * - R2
      - A two-flop ``rst_n`` synchronizer on sck releases only after two sck
@@ -71,11 +71,10 @@ updated as runs land.
        the SDC, which come from the range of the pad tables. The DDR budget
        uses the 10 pF delays.
      - Sign-off electrical checks and port budgets at three corners
-       (``runs/final4``)
-     - run and passed (``runs/final4``, commit 988bbb8): the output pad
+       (``runs/final5``)
+     - run and passed (``runs/final5``, commit da914b3): the output pad
        pins pass, recorder outputs met with at least 0.24 ns at every
-       corner; ``electrical`` fails on one other pin, the core side of the
-       ``scan_en`` input pad (README)
+       corner, ``electrical`` passes (19 of 19)
    * - R5
      - The digitizer figures read either as a stable window or as output
        delays. Under both readings the early capture clock had been set for
@@ -84,8 +83,8 @@ updated as runs land.
      - The figures are input delays of 1.0 ns (min) and 5.5 ns (max),
        captured on the next edge. The capture group has a target per corner.
      - Sign-off port budgets and hold at three corners, skew-schedule report
-       on the routed database (``runs/final4``)
-     - run and passed (``runs/final4``, commit 988bbb8): capture group within
+       on the routed database (``runs/final5``)
+     - run and passed (``runs/final5``, commit da914b3): capture group within
        77 ps of its target at slow and 42 ps at fast, offset from the
        ordinary sinks 1.951 ns at slow, digitizer port paths met
    * - R6
@@ -135,9 +134,9 @@ updated as runs land.
        transition of ``smp_clk`` in the SDC. Targets are stated and checked
        per corner.
      - Skew-schedule report at each corner and the recorder port budget
-       (``runs/final4``); the targets are derived from the measured window
+       (``runs/final5``); the targets are derived from the measured window
        in the specification's clock section
-     - run and passed (``runs/final4``, commit 988bbb8): phase flop 12 ps
+     - run and passed (``runs/final5``, commit da914b3): phase flop 12 ps
        from its slow target and 39 ps from its fast one, window slack at
        least 0.211 ns at every corner
    * - R11

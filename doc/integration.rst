@@ -355,7 +355,7 @@ them.
 Power and static IR drop
 ------------------------
 
-The power comes from the sign-off run of the routed chip (``runs/final4``,
+The power comes from the sign-off run of the routed chip (``runs/final5``,
 ``runs/signoff.csv``) at the typical corner, with the activity of the
 sustained workload bench (``test=workload``) between 149,888 ns and
 395,648 ns of bench time. The static drop uses the same activity.

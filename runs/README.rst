@@ -141,6 +141,39 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - 61,913 and 3,028 diodes
      - ``final4/record.rst``
+   * - closure run 5, ECO of 246ee01 (out of memory) and 6c8ef7a (stopped)
+     - 246ee01, 6c8ef7a (RTL of 6030c18)
+     - ECO rounds 1 and 4
+     - -0.461 before the first round's repair
+     - not timed
+     - not timed
+     - 0 at global route
+     - not run
+     - 3.86
+     - not counted
+     - ``final5/record.rst``
+   * - closure run 5, ECO of 34a6d89 (stopped in finishing)
+     - 34a6d89 (RTL of 6030c18)
+     - ECO round 5 (stood)
+     - -0.050 on the ECO's database
+     - -0.050
+     - +0.052 (ECO check, fast)
+     - 0
+     - not run
+     - 3.86
+     - not counted
+     - ``final5/record.rst``
+   * - closure run 5 from a fresh checkout, record run
+     - da914b3 (RTL of 6030c18)
+     - GDS, full ``signoff run --record``
+     - +0.241 at sign-off (all modes and corners; +0.459 at slow)
+     - 0
+     - +0.073 at sign-off
+     - 0
+     - DRC (with the extra rules) and LVS pass
+     - 3.86
+     - 61,919 and 3,029 diodes
+     - ``final5/record.rst``
 
 The rec_clk figures are the nine DDR recorder outputs, which cannot be judged
 before the clock tree: with ideal clocks the forwarded clock has no latency,
