@@ -28,7 +28,9 @@ one item open as a tool row.
   schedule and offsets at three corners). `signoff run --record` passes 28
   checks, DRC and LVS among them, and leaves `constrained` open on the
   tool row below: `SIGNOFF OPEN donegal_rsr (not signed off): 28 passed;
-  open: constrained`.
+  open: constrained`. Later commits change documents, and the setup
+  stage's path when it finds nothing to repair, with its bad case
+  (e2a3b93); the repair path that built this layout is unchanged.
 - **Release 1.0** (commit bd28c49, `runs/final3`): the same RTL with the
   flow of 1501d64. Its release run passes 29 checks and fails `constrained`
   on the same tool row; its own clock report missed the capture offset at
