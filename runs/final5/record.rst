@@ -220,3 +220,23 @@ while ``spi_cs_n`` is high, would show the chip select low only at the
 first sck edge, so a chip reset released between the fall of
 ``spi_cs_n`` and that edge would arm the frame, which the specification
 forbids ("a frame that overlaps a reset writes nothing").
+
+Release run
+-----------
+
+``signoff run --release`` refuses ``--record``, so it ran after the record
+run, on commit e6e0a05 (which adds the recorded figures) in the same
+checkout and build, with nothing rebuilt::
+
+   PASS  drc          3 of 3 items passed, 1008 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          26 of 26 items passed, 1270 s
+   PASS  record       20 of 20 items passed
+   FAIL  constrained  18 of 19 items passed
+           fail crossings/func: sck to smp_clk: no bound on the paths to ... [open: tool: ...]
+   SIGNOFF FAIL donegal_rsr (not signed off): 29 passed; failed: constrained;
+   not applicable: frozen, rebuilt, levels, faults
+
+A release admits no open item, so the tool row fails it, as it failed the
+release run of ``runs/final3``. Every figure equals the record's (record 20
+of 20).

@@ -31,7 +31,11 @@ one item open as a tool row.
   open: constrained`. Later commits change documents, and the setup
   stage's path when it finds nothing to repair, with its bad case
   (e2a3b93); the repair path that built this layout is unchanged.
-- **Release 1.0** (commit bd28c49, `runs/final3`): the same RTL with the
+  Its release run (`signoff run --release` on e6e0a05, same build) passes
+  29 checks, the record among them (20 of 20 figures equal), and fails
+  `constrained` on the same tool row, since a release admits no open item.
+  This layout is named **release 1.1** (commit e6e0a05).
+- **Release 1.0** (commit bd28c49, `runs/final3`), the previous release: the same RTL with the
   flow of 1501d64. Its release run passes 29 checks and fails `constrained`
   on the same tool row; its own clock report missed the capture offset at
   the slow corner (2.025 ns against 2.0 ns).
@@ -86,7 +90,7 @@ Closed:
 - Synthesis, scan (four chains of 2,101 or 2,102 flops), pad ring, floorplan, power grid, placement, the clock tree with the skew schedule, routing, the ECO rounds, the setup ECO stage, fill, seal ring, bond pads and GDS, all by `make`.
 - Own checks, each seen to fail on a bad input and all run by `make signoff`: floorplan and scan targets, four-state reset simulation, the queue proof, the chip-select check, scan shift through every chain of the final netlist, clock report at three corners (insertion, skew, schedule, offsets, recorder window), hold-buffer budget with the core utilization, TopMetal2 spacing, and the closing check of the setup ECO stage (`make eco-setup-bad`). All pass on closure run 5; the setup ECO bad case was added and run after the record run, on that run's ECO database (`runs/final5/record.rst`).
 - Hand-off views: `make views` writes the netlist, GDS, abstract LEF, SPEF and a Liberty model at each corner, and the SDC of each mode, and checks that the views time as the database does.
-- CI (`.ci/run`, `make ci`) runs in about 7 minutes (6 min 22 s for `.ci/run` on commit da914b3 with an empty HOME and build folder).
+- CI (`.ci/run`, `make ci`) runs in about 7 minutes (6 min 49 s for `.ci/run` on commit 11be15e with an empty HOME and build folder).
 
 Open (each in `signoff/pending` or below):
 - The `constrained` item above.
