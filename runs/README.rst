@@ -174,6 +174,17 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - 61,919 and 3,029 diodes
      - ``final5/record.rst``
+   * - closure run 5, release run
+     - e6e0a05 (build of da914b3)
+     - full ``signoff run --release``
+     - +0.241 at sign-off
+     - 0
+     - +0.073 at sign-off
+     - 0
+     - DRC (without the extra rules, left out at release) and LVS pass
+     - 3.86
+     - 61,919 and 3,029 diodes
+     - ``final5/record.rst``
 
 The rec_clk figures are the nine DDR recorder outputs, which cannot be judged
 before the clock tree: with ideal clocks the forwarded clock has no latency,
