@@ -172,11 +172,12 @@ Chip select
 maximum. The release of the frame logic's clear is checked for recovery and
 removal against sck. The chip select also reaches three pins on
 ``smp_clk``, the input of the chip select synchronizer and the clears of the
-request synchronizer. Into these it is bounded like the other asynchronous
-inputs, with a second input delay of 0 ns on ``smp_clk``, a maximum delay of
-10.0 ns with clock latency ignored and no hold check, and the sck copy is
-cut there. Where the ``smp_clk`` copy reaches the frame logic, the 10 ns
-bound of the ``smp_clk`` to sck crossings holds it. The Interface document
+request synchronizer. Into these it carries a maximum delay of 20.0 ns from
+the launching sck falling edge, its 16 ns input delay included and clock
+latency ignored, with no hold check: it reaches the ``smp_clk`` side by the
+sck rising edge that samples it in the frame logic, half an sck period after
+it changes. That holds the pin-to-synchronizer delay to 4 ns. No ``smp_clk``
+copy of the input delay is kept. The Interface document
 gives the resulting chip select setup and hold at the pins.
 
 Scan shift
@@ -439,11 +440,6 @@ on the routed chip. The README lists what the latest sign-off run passed,
 with the run that gave each figure. The chip is not signed off, and these
 open items concern integration:
 
-- The sign-off check of constrained paths asks a bound on the ``sck`` copy
-  of ``spi_cs_n`` at the three ``smp_clk`` synchronizer pins, which the
-  16 ns input delay of the interface does not allow within the 10 ns
-  limit. The paths themselves are bounded through the ``smp_clk`` copy,
-  and ``make chip-select`` checks them.
 - The capture flops sit 2.025 ns ahead of the ordinary sinks at the slow
   corner against the 2.0 ns offset limit. Their own target, and the hold at
   the digitizer pins, are met.

@@ -490,7 +490,13 @@ SPI inputs are valid 40% of the sck period, and ``spi_miso`` is valid 45% of
 the period after the falling edge. The read latency through the dummy byte
 and the SPI lead, lag and idle times are derived in the Interface document.
 ``rst_n`` and ``rec_ready`` are bounded by ``set_max_delay
--ignore_clock_latency`` like the sck crossings.
+-ignore_clock_latency`` like the sck crossings. ``spi_cs_n`` also reaches
+the ``smp_clk`` chip select synchronizer and the clears of the request
+synchronizer. Those paths carry ``set_max_delay -ignore_clock_latency`` of
+20 ns from the sck falling edge that launches the chip select, its 16 ns
+input delay included: the ``smp_clk`` side then has the chip select by the
+sck rising edge that samples it in the frame logic, half an sck period
+later. No other path needs a bound over 10 ns.
 
 Floorplan
 ---------

@@ -39,12 +39,12 @@ $(BUILD)/6_route.odb: $(STAMPS)/route
 $(BUILD)/7_eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS) $(BUILD)/eco
 	input=$(BUILD)/6_route.odb; \
-	for round in 1 2 3 4 5; do \
+	for round in 1 2 3 4 5 6; do \
 	  ECO_IN=$$input ECO_OUT=$(BUILD)/eco/round$$round.odb \
 	    $(OPENROAD) -log $(LOGS)/7_eco_$$round.log flow/eco.tcl || exit 1; \
 	  input=$(BUILD)/eco/round$$round.odb; \
 	  if grep -q 'the routed database stands' $(LOGS)/7_eco_$$round.log; then break; fi; \
-	  if [ $$round = 5 ]; then echo "ECO: round 5 still repaired, its reroute is not checked"; fi; \
+	  if [ $$round = 6 ]; then echo "ECO: round 6 still repaired, its reroute is not checked"; fi; \
 	done; \
 	cp $$input $@
 
@@ -54,18 +54,20 @@ $(BUILD)/7_setup.odb: $(STAMPS)/eco_setup
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/7_setup.log flow/eco_setup.tcl
 
-# Bad case: with the slew limit out of reach nothing is repaired, and the
-# check must fail on the ECO's database, whose slow corner the stage exists
-# to repair (-0.050 ns in runs/final5).
+# Bad case: the ECO's database with four delay cells in front of its worst
+# setup endpoint (tests/cases/own/eco_setup_slow_path.tcl). With the slew
+# limit out of reach nothing is repaired, and the closing check must fail.
 eco-setup-bad: $(BUILD)/7_eco.odb
 	@mkdir -p $(BUILD)/eco_setup_bad $(LOGS)
-	@ln -sf ../7_eco.odb $(BUILD)/eco_setup_bad/7_eco.odb
+	@DATABASE=$(BUILD)/7_eco.odb OUTPUT=$(BUILD)/eco_setup_bad/7_eco.odb $(OPENROAD) \
+	  -log $(LOGS)/7_setup_bad_input.log tests/cases/own/eco_setup_slow_path.tcl > /dev/null 2>&1 || \
+	  { echo "FAIL eco-setup-bad could not write its input, see $(LOGS)/7_setup_bad_input.log"; exit 1; }
 	@if FLOW_BUILD=$(BUILD)/eco_setup_bad SETUP_ECO_SLEW=100 $(OPENROAD) -log $(LOGS)/7_setup_bad.log \
 	  flow/eco_setup.tcl > $(LOGS)/7_setup_bad.out 2>&1; then \
-	  echo "FAIL eco-setup passed the ECO database with nothing repaired"; exit 1; fi
+	  echo "FAIL eco-setup passed a database with a setup miss and nothing repaired"; exit 1; fi
 	@grep -q "negative slack on the new wires" $(LOGS)/7_setup_bad.out || \
 	  { echo "FAIL eco-setup-bad stopped for another reason, see $(LOGS)/7_setup_bad.out"; exit 1; }
-	@echo "PASS eco-setup fails on the ECO database with nothing repaired"
+	@echo "PASS eco-setup fails on a database with a setup miss and nothing repaired"
 
 $(BUILD)/8_final.odb $(BUILD)/8_final.gds &: $(STAMPS)/finish
 	@mkdir -p $(LOGS)

@@ -376,6 +376,19 @@ foreach db_net [sta::find_all_clk_nets] {
 }
 puts "Clock nets across macros: $macro_feeds loads groups fed around a macro end"
 
+# OUT_CLK ROOT
+# The tree builder hangs the out_clk trees for macros and registers, and
+# later the gates' levelling tap, straight on the test clock mux. The kit's
+# largest mux is sg13g2_mux2_2, and with three root buffers 230 to 310 um
+# away it slewed at 0.463 ns into the tree at the slow corner (runs/final5),
+# which put insertion on every out_clk sink. A sg13g2_buf_16 beside the mux
+# now drives those wires, and the mux drives only its input.
+set out_mux_pin [get_pins *u_out_mux.u_mux/X]
+set out_root [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects $out_mux_pin] \
+  -buffer_name out_clk_root -location [pin_xy $out_mux_pin]]
+set out_root_pin [get_pins -of_objects $out_root -filter "direction == output"]
+set_dont_touch $out_root
+
 # The port budgets in the SDC follow the built tree, so it is read again.
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -432,7 +445,7 @@ foreach cell [get_cells -quiet delaybuf_*] {
 estimate_parasitics -placement
 
 set sources [list smp_clk [get_pins -of_objects $root -filter "direction == output"] \
-  out_clk [get_pins *u_out_mux.u_mux/X]]
+  out_clk $out_root_pin]
 foreach {clock source} $sources {
   set gated {}
   set late {}
@@ -488,7 +501,7 @@ if {$out_arrival > $smp_arrival} {
   }
   tune_delay trunk_delay $trunk $smp_sinks smp_clk rise [expr {$out_arrival - 0.25}]
 } else {
-  set mux [get_pins -of_objects [get_nets -of_objects [get_pins *u_out_mux.u_mux/X]] -filter "direction == input"]
+  set mux [get_pins -of_objects [get_nets -of_objects $out_root_pin] -filter "direction == input"]
   tune_delay out_trunk_delay $mux $out_sinks out_clk rise [expr {$smp_arrival - 0.25}]
 }
 puts [format "Levelling: smp_clk sinks at %.3f ns, out_clk sinks at %.3f ns" \

@@ -246,10 +246,21 @@ if {[llength $trims] == 0 && [llength $early_leaves] == 0 && [llength $late_leav
 set strong {}
 set block [ord::get_db_block]
 remove_fillers
+# Each instance's master, place and the net on each of its pins are kept,
+# so that a round can tell every change that its repairs made: a pin swap
+# or a rewiring by the setup repair changes no master and no place.
+proc pin_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
+}
 set before {}
 set locked {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -410,20 +421,36 @@ report_worst_slack -min -digits 3
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
-# A round whose repairs changed no cell writes its input as it stands: what
-# the checks above found (a leaf lift smaller than the smallest delay cell,
-# a hold endpoint without setup room) is then beyond what the ECO repairs,
-# and another reroute would change nothing.
-set changed [llength $rewired]
+# A round whose repairs changed nothing in the netlist writes its input as
+# it stands: what the checks above found (a leaf lift smaller than the
+# smallest delay cell, a hold endpoint without setup room) is then beyond
+# what the ECO repairs, and another reroute would change nothing. Every
+# change counts: a new or removed instance, a new master, and a pin moved
+# to another net. Until runs/final5 only masters and the instance count
+# were compared, so a round whose setup repair only swapped pins stood, and
+# its repair (-0.050 to +0.054 ns) was thrown away. Places are compared
+# after the detailed placement below, where cells can move.
+set added 0
+set resized 0
+set rewired_cells 0
+set current {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr changed
-  }
+  dict set current $name 1
+  if {![dict exists $before $name]} { incr added; continue }
+  lassign [dict get $before $name] master location nets
+  if {$master ne [[$inst getMaster] getName]} { incr resized }
+  if {$nets ne [pin_nets $inst]} { incr rewired_cells }
 }
-if {[llength [$block getInsts]] != [dict size $before]} { incr changed }
+set removed 0
+dict for {name entry} $before {
+  if {![dict exists $current $name]} { incr removed }
+}
+puts "ECO: repairs added $added cells, removed $removed, resized $resized and moved pins of $rewired_cells to other nets;\
+ [llength $rewired] clock nets split"
+set changed [expr {$added + $removed + $resized + $rewired_cells + [llength $rewired]}]
 if {$changed == 0} {
-  puts "ECO: the repairs changed no cell, the routed database stands"
+  puts "ECO: the repairs changed nothing in the netlist, the routed database stands"
   file copy -force $eco_in $eco_out
   exit
 }
@@ -436,20 +463,31 @@ foreach inst $locked {
 }
 detailed_placement
 
-# Nets on a new, resized or moved cell lose their wires, so that the router
-# connects them afresh.
+# Nets on a new, resized, moved or rewired cell lose their wires, so that
+# the router connects them afresh, and so do the nets that such a cell's
+# pins were on before the round: they lost a pin. Nets of removed cells are
+# found the same way through the cells that took their loads.
 foreach inst $locked { $inst setPlacementStatus PLACED }
 set touched {}
+set moved 0
+proc touch {name} {
+  global block touched
+  if {$name eq "" || [dict exists $touched $name]} { return }
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $name $net }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+  set entry [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
+  if {[dict exists $before $name]} {
+    set old [dict get $before $name]
+    if {$old eq $entry} { continue }
+    if {[lindex $old 1] ne [lindex $entry 1]} { incr moved }
+    foreach {pin net} [lindex $old 2] { touch $net }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
+  foreach {pin net} [lindex $entry 2] { touch $net }
 }
+puts "ECO: detailed placement moved $moved cells of the netlist before the round"
 foreach net $rewired { dict set touched [$net getName] $net }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

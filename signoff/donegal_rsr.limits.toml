@@ -28,7 +28,11 @@ top_supply_layer = "TopMetal2"
 density = true
 
 [timing]
-max_delay_ns = 10.0
+# Longest set_max_delay. The SPI chip select reaches the smp_clk
+# synchronizers with the interface's 16 ns input delay (40% of the 40 ns sck
+# period) and must be there by the sck rising edge that samples it in the
+# frame logic, half the sck period after the falling edge that launches it.
+max_delay_ns = 20.0
 
 [[timing.clock]]
 name = ["smp_clk"]

@@ -82,7 +82,11 @@ edge before it. This gives the chip select setup and hold above, and
 the lead, lag and idle times keep ``spi_cs_n`` much further from ``spi_sck``
 in every frame. The rising edge clears the frame logic asynchronously and is
 not timed against ``spi_sck``. On ``smp_clk`` the chip select has no timing
-relation and passes a synchronizer.
+relation and passes a synchronizer. The paths from the pin to that
+synchronizer and to the clears of the request synchronizer are bounded to
+20 ns from the falling ``spi_sck`` edge that launches the chip select, its
+16 ns input delay included, so that ``smp_clk`` sees a change no later than
+the next rising ``spi_sck`` edge does.
 
 The lag is set by writes. A write request rises at the 48th rising edge and
 is copied to ``smp_clk`` within four ``smp_clk`` edges (40 ns), while half a

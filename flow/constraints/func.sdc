@@ -73,18 +73,20 @@ set_input_delay -clock sck -clock_fall -max 16.0 $spi_inputs
 set_output_delay -clock sck -min 0.0 [get_ports spi_miso]
 set_output_delay -clock sck -max 2.0 [get_ports spi_miso]
 
-# CHIP SELECT ON SMP_CLK
+# CHIP SELECT INTO THE SMP_CLK SYNCHRONIZERS
 # The chip select also feeds the chip select synchronizer and clears the
-# request synchronizer, both on smp_clk. A second input delay on smp_clk
-# launches these paths, and they are bounded like the other asynchronous
-# inputs. The sck copy is cut at these pins, because its 16 ns input delay
-# would count against the 10 ns bound. The smp_clk copy also reaches the
-# frame logic, where the smp_clk to sck bound above holds it as before.
+# request synchronizer, both on smp_clk. It is launched by the sck falling
+# edge with the 16 ns input delay above, and it must reach these pins by the
+# sck rising edge that samples it in the frame logic, half an sck period
+# (20 ns) after that falling edge: the smp_clk side then sees the frame no
+# later than the frame logic does. Bound the paths to 20 ns from the sck edge,
+# input delay included and clock latency aside, and drop their hold checks,
+# since the synchronizers take the level at any time. No smp_clk copy of the
+# input delay is kept: the sck bound holds the pin-to-pin delay to 4 ns,
+# tighter than the 10 ns that such a copy gave the other asynchronous inputs.
 set chip_select [get_ports spi_cs_n]
 set synchronizers [get_pins {u_core.u_regs.u_cs_sync.stage1_reg/D u_core.u_regs.u_req_sync.stage1_reg/RESET_B u_core.u_regs.req_sync_reg/RESET_B}]
-set_input_delay -clock smp_clk 0.0 -add_delay $chip_select
-set_false_path -from [get_clocks sck] -to $synchronizers
-set_max_delay 10.0 -ignore_clock_latency -from $chip_select -to $synchronizers
+set_max_delay 20.0 -ignore_clock_latency -from $chip_select -to $synchronizers
 set_false_path -hold -from $chip_select -to $synchronizers
 
 # SCAN
