@@ -13,6 +13,7 @@
     "rtl/rsr_fft_sdf.sv",
     "rtl/rsr_fft_twiddle.sv",
     "rtl/rsr_framer.sv",
+    "rtl/rsr_metal_bit.sv",
     "rtl/rsr_nco_mixer.sv",
     "rtl/rsr_nco_table.sv",
     "rtl/rsr_pad_in.sv",

@@ -35,6 +35,18 @@ hierarchy -check -top $top
 # Unread pads (scan_in) would be swept with their nets.
 setattr -set keep 1 t:sg13g2_IOPad*
 
+# METAL REVISION PAIRS
+# The RTL has tie cells only in the metal revision bits. One cell of each
+# pair has no load and would be swept as well, and the bit could then no
+# longer be changed in metal alone.
+setattr -set keep 1 t:sg13g2_tiehi t:sg13g2_tielo
+set tie_cells {}
+foreach type {sg13g2_tiehi sg13g2_tielo} {
+    foreach cell [split [string trim [tee -q -s result.string select -list t:$type]] \n] {
+        lappend tie_cells [list $type [lindex [split $cell /] end]]
+    }
+}
+
 # The core ties scan_tail low until the chains are stitched. Make it a port
 # while mapping, so that the AND in front of each scan_out pad survives, and
 # tie it low again afterwards. The stitch moves that AND input to the chain.
@@ -127,6 +139,19 @@ close $file
 if {[regexp -line {^\s*assign\s.*$} $text line]} {
     error "$out/$top.synth.v still has an assign: $line"
 }
+
+# Both cells of every revision bit
+set missing {}
+foreach cell $tie_cells {
+    lassign $cell type name
+    if {[string first "  $type \\$name  (" $text] < 0} {
+        lappend missing $name
+    }
+}
+if {[llength $missing] > 0} {
+    error "$out/$top.synth.v lost the tie cells [join $missing {, }]"
+}
+log "Metal revision tie cells kept: [llength $tie_cells]"
 
 # CELL COUNT
 log [exec python3 scripts/count_cells.py $out/$top.synth.v {*}$libraries --json $out/$top.cells.json]

@@ -303,20 +303,26 @@ def stall():
 def spi():
     generator = np.random.default_rng(5)
     case = Case("spi", [(0, 0, 0), (1, 0, 5), (1, 7, 5), (0, 0, 0)], [(1, 9, 4), (1, 15, 5), (1, 3, 6), (0, 0, 0)])
-    case.read(0x0000, 0x52535201)
+    case.read(0x0000, rsr_model.CHIP_ID)
     for _ in range(6):
         value = int(generator.integers(1 << 32))
         case.write(0x0003, value)
         case.read(0x0003, value)
+    scratch = value
     # Random settings with the enable bit clear, so no block runs with them
     for buffer in range(4):
         value = int(generator.integers(1 << 32)) & ~1
         case.write(QCFG + buffer, value)
         case.read(QCFG + buffer, value & 0x000F0F00)
     case.setup_quasar()
+
+    # A write to REVISION changes neither it nor the registers beside it.
+    case.read(rsr_model.REG_REVISION, rsr_model.revision())
+    case.write(rsr_model.REG_REVISION, 0xFFFFFFFF)
+    case.read(rsr_model.REG_REVISION, rsr_model.revision())
+    case.read(0x0003, scratch)
     for buffer, setting in enumerate(case.quasar):
         case.read(QCFG + buffer, qcfg(*setting))
-    case.read(0x0007, 0)
     case.write(0x0080, 0x12345678)
     case.read(0x0080, 0)
     case.read(0x2000, 0)

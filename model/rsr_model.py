@@ -11,6 +11,18 @@ PATTERN = 4096
 PERIOD = PATTERN // FRAME
 
 
+# CORE REGISTERS
+CHIP_ID = 0x52535201
+REG_REVISION = 0x0007
+BASE_REVISION = 0x01
+METAL_REVISION = 0x0
+
+
+def revision(base=BASE_REVISION, metal=METAL_REVISION):
+    """REVISION as read over SPI. It holds no state, so every reset leaves it as it is."""
+    return (base & 0xFF) << 8 | (metal & 0xF)
+
+
 def taps():
     """TAPS as the RTL package sets it."""
     text = (ROOT / "rtl" / "rsr_pkg.sv").read_text()

@@ -33,6 +33,8 @@ module rsr_regs
 );
 
   localparam logic [31:0] CHIP_ID = 32'h5253_5201;
+  localparam logic [7:0] BASE_REVISION = 8'h01;   // release 1.3
+  localparam logic [3:0] METAL_REVISION = 4'h0;
   localparam logic [3:0] RESET_HOLD = 4'd15;      // soft reset pulses last 16 cycles
   localparam logic [4:0] TIMEOUT_LAST = 5'd31;    // tracker answers within 32 cycles
 
@@ -43,6 +45,7 @@ module rsr_regs
   localparam logic [7:0] ADDR_TIME_SECONDS = 8'h04;
   localparam logic [7:0] ADDR_TIME_SAMPLE = 8'h05;
   localparam logic [7:0] ADDR_BUS_TIMEOUTS = 8'h06;
+  localparam logic [7:0] ADDR_REVISION = 8'h07;
   localparam logic [5:0] ADDR_QCFG = 6'h02;       // 0x08 to 0x0B
   localparam logic [5:0] ADDR_QDROP = 6'h03;      // 0x0C to 0x0F
 
@@ -84,6 +87,7 @@ module rsr_regs
   logic        snapshot_clk;
   logic        aligned;
   logic [31:0] qcfg_word [QUASARS];
+  logic [3:0]  metal_revision;
 
   // SPI REQUEST
   // The request synchronizer is cleared with the frame logic while cs_n is
@@ -328,6 +332,17 @@ module rsr_regs
     assign qcfg_word[j] = {12'd0, shift, 4'd0, channel, 7'd0, enable};
   end
 
+  // REVISION
+  // METAL_REVISION only selects the tie cell of each bit. A metal-only
+  // revision rewires the bits in the layout and sets the same value here.
+  for (genvar k = 0; k < 4; k++) begin : g_metal_revision
+    rsr_metal_bit #(
+      .VALUE (METAL_REVISION[k])
+    ) u_metal_bit (
+      .value (metal_revision[k])
+    );
+  end
+
   // LOCAL READ
   always_comb begin
     local_rdata = 32'd0;
@@ -339,6 +354,7 @@ module rsr_regs
       ADDR_TIME_SECONDS: local_rdata = now_time[63:32];
       ADDR_TIME_SAMPLE: local_rdata = snapshot_sample;
       ADDR_BUS_TIMEOUTS: local_rdata = {16'd0, bus_timeouts};
+      ADDR_REVISION: local_rdata = {16'd0, BASE_REVISION, 4'd0, metal_revision};
       default: begin
         if (word[7:2] == ADDR_QCFG) begin
           local_rdata = qcfg_word[word[1:0]];

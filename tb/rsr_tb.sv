@@ -11,9 +11,11 @@ module rsr_tb;
   localparam logic [14:0] TIME_SECONDS = 15'h0004;
   localparam logic [14:0] TIME_SAMPLE = 15'h0005;
   localparam logic [14:0] BUS_TIMEOUTS = 15'h0006;
+  localparam logic [14:0] REVISION = 15'h0007;
   localparam logic [14:0] QCFG = 15'h0008;
   localparam logic [14:0] QDROP = 15'h000C;
   localparam logic [31:0] ID_VALUE = 32'h5253_5201;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0100;  // base 0x01, metal 0x0
 
   // TRACKER REGISTERS
   localparam logic [14:0] TONE_CONFIG = 15'h0100;
@@ -541,6 +543,7 @@ module rsr_tb;
     #(50ns);
     expect_read(SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after rst_n");
     expect_read(QCFG, 32'h0, 32'hFFFF_FFFF, "QCFG0 after rst_n");
+    expect_read(REVISION, REVISION_VALUE, 32'hFFFF_FFFF, "REVISION after rst_n");
     digitizer.restart(16);
     restart_quasar();
     recorder.records_closed = 1'b0;
@@ -553,12 +556,14 @@ module rsr_tb;
     expect_read(QDROP, 32'h0, 32'hFFFF, "QDROP0 after the datapath reset");
     expect_read(QCFG + 15'd1, setup[QCFG_FIRST + 1], 32'hFFFF_FFFF, "QCFG1 after the datapath reset");
     expect_read(TONE_CONFIG, 32'h0, 32'h1, "tone 0 after the datapath reset");
+    expect_read(REVISION, REVISION_VALUE, 32'hFFFF_FFFF, "REVISION after the datapath reset");
     wait_frame(400);
     check_resumed("the datapath reset");
 
     // Framer soft reset
     framer_reset();
     expect_read(SCRATCH, 32'h1234_5678, 32'hFFFF_FFFF, "SCRATCH after the framer reset");
+    expect_read(REVISION, REVISION_VALUE, 32'hFFFF_FFFF, "REVISION after the framer reset");
     wait_frame(digitizer.frame() + 400);
     check_resumed("the framer reset");
     for (int b = 0; b < 4; b++) begin

@@ -52,6 +52,11 @@ Register map
      - read only
      - 0
      - ``rst_n``
+   * - 0x0007
+     - REVISION
+     - read only
+     - 0x0000_0100
+     - constant
    * - 0x0008 to 0x000B
      - QCFG0 to QCFG3
      - read and write
@@ -101,6 +106,14 @@ Fields
      - 15:0
      - COUNT
      - tracker accesses that got no answer within 32 cycles, saturating
+   * - REVISION
+     - 3:0
+     - METAL
+     - metal revision, 0x0 in release 1.3
+   * - REVISION
+     - 15:8
+     - BASE
+     - base-layer revision, 0x01 in release 1.3
    * - QCFGn
      - 0
      - ENABLE
@@ -136,3 +149,8 @@ Notes
   answer that comes later is ignored.
 - While the datapath reset is held, accesses to the tracker ranges are not
   passed to the tracker. Reads return zero and writes are dropped.
+- REVISION holds no state. It reads the same after every reset, and writes
+  to it are ignored. Software and the tester read it to tell silicon
+  revisions apart. BASE changes with a new set of base layers. Each METAL
+  bit is wired to one of a tie-high and tie-low pair that both stay in the
+  layout, so a revision in metal and vias alone can change METAL.

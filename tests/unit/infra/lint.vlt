@@ -22,3 +22,9 @@ lint_off -rule PINMISSING -file "*/rtl/rsr_pad_*.sv"
 // The kit's Verilog model of sg13g2_IOPadIn declares its pad pin inout,
 // while the Liberty view and the wrapper have it as an input.
 lint_off -rule ASSIGNIN -file "*/rtl/rsr_pad_in.sv"
+
+// The disable iff of the assertions samples these resets on the clock,
+// which Verilator takes for a synchronous use of an asynchronous reset. No
+// logic reads them that way.
+lint_off -rule SYNCASYNCNET -file "*/rtl/rsr_core.sv" -match "*'donegal_rsr.u_core.reg_rst_n'"
+lint_off -rule SYNCASYNCNET -file "*/rtl/rsr_core.sv" -match "*'donegal_rsr.u_core.out_rst_n'"

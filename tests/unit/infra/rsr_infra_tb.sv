@@ -6,6 +6,7 @@ module rsr_infra_tb;
   localparam real SCK_HALF = 20.0;                 // 25 MHz
   localparam real SCK_PERIOD = 2.0 * SCK_HALF;
   localparam logic [31:0] CHIP_ID = 32'h5253_5201;
+  localparam logic [31:0] REVISION = 32'h0000_0100;  // base 0x01, metal 0x0
 
   localparam logic [14:0] ADDR_ID = 15'h0000;
   localparam logic [14:0] ADDR_CTRL = 15'h0001;
@@ -14,6 +15,7 @@ module rsr_infra_tb;
   localparam logic [14:0] ADDR_TIME_SECONDS = 15'h0004;
   localparam logic [14:0] ADDR_TIME_SAMPLE = 15'h0005;
   localparam logic [14:0] ADDR_BUS_TIMEOUTS = 15'h0006;
+  localparam logic [14:0] ADDR_REVISION = 15'h0007;
   localparam logic [14:0] ADDR_QCFG = 15'h0008;
   localparam logic [14:0] ADDR_QDROP = 15'h000C;
   localparam logic [14:0] ADDR_SILENT = 15'h10FF;  // the tracker model never answers here
@@ -332,6 +334,7 @@ module rsr_infra_tb;
     #50.0;
     expect_read(ADDR_ID, wrong_expectation ? ~CHIP_ID : CHIP_ID, "ID in the first frame after reset");
     expect_read(ADDR_SCRATCH, 32'd0, "SCRATCH after reset");
+    expect_read(ADDR_REVISION, REVISION, "REVISION after reset");
     check(valid_rises == 1, "sample stream did not start after reset");
 
     // local registers
@@ -339,6 +342,9 @@ module rsr_infra_tb;
     expect_read(ADDR_SCRATCH, 32'hA5C3_0F96, "SCRATCH after write");
     spi_write_word(ADDR_ID, 32'h0000_0000);
     expect_read(ADDR_ID, CHIP_ID, "ID after a write");
+    spi_write_word(ADDR_REVISION, 32'hFFFF_FFFF);
+    expect_read(ADDR_REVISION, REVISION, "REVISION after a write");
+    expect_read(ADDR_SCRATCH, 32'hA5C3_0F96, "SCRATCH after a write to REVISION");
     expect_read(15'h00FF, 32'd0, "unused local word");
     spi_write_word(15'h2000, 32'h1234_5678);
     expect_read(15'h2000, 32'd0, "unmapped word");
@@ -422,6 +428,7 @@ module rsr_infra_tb;
     expect_read(ADDR_STATUS, 32'h0000_0001, "STATUS after the datapath soft reset");
     expect_read(ADDR_TIME_SECONDS, 32'd0, "TIME_SECONDS after the datapath soft reset");
     expect_read(ADDR_SCRATCH, 32'h4444_4444, "SCRATCH kept through the datapath soft reset");
+    expect_read(ADDR_REVISION, REVISION, "REVISION after the datapath soft reset");
 
     // framer soft reset
     spi_write_word(ADDR_CTRL, 32'h0000_0002);
@@ -429,6 +436,7 @@ module rsr_infra_tb;
     check(last_out_pulse == 16, $sformatf("framer soft reset lasted %0d cycles", last_out_pulse));
     check(valid_rises == 2, "framer soft reset touched the sample stream");
     expect_read(ADDR_CTRL, 32'd0, "CTRL after the pulses");
+    expect_read(ADDR_REVISION, REVISION, "REVISION after the framer soft reset");
 
     // write that overlaps a short chip reset writes nothing
     reset_at_bit = 5;
@@ -459,6 +467,7 @@ module rsr_infra_tb;
     rst_n = 1'b1;
     #50.0;
     expect_read(ADDR_SCRATCH, 32'd0, "SCRATCH after a minimum chip reset");
+    expect_read(ADDR_REVISION, REVISION, "REVISION after a minimum chip reset");
 
     #200.0;
     if (errors == 0) begin

@@ -54,6 +54,7 @@ build rsr_infra_tb \
   "$root/rtl/rsr_clock_mux.sv" \
   "$root/rtl/rsr_clocks.sv" \
   "$root/rtl/rsr_spi.sv" \
+  "$root/rtl/rsr_metal_bit.sv" \
   "$root/rtl/rsr_regs.sv" \
   "$root/rtl/rsr_capture.sv" \
   "$root/rtl/rsr_timebase.sv"
@@ -83,6 +84,7 @@ iverilog -g2012 -gsupported-assertions -s rsr_infra_tb -I"$here" -o "$work/rsr_i
   "$root/rtl/rsr_clock_mux.sv" \
   "$root/rtl/rsr_clocks.sv" \
   "$root/rtl/rsr_spi.sv" \
+  "$root/rtl/rsr_metal_bit.sv" \
   "$root/rtl/rsr_regs.sv" \
   "$root/rtl/rsr_capture.sv" \
   "$root/rtl/rsr_timebase.sv" \
