@@ -310,9 +310,9 @@ clock.
 - Register groups with an enable (per-tone accumulators, packers, framer,
   register file) are clocked through ``rsr_clock_gate`` (sg13g2_slgcp_1),
   whose test enable comes from ``scan_en``.
-- All flops are scan flops on four balanced chains. A chain that
-  crosses between branches of the tree, or leaves a scheduled group, goes
-  through a lockup latch. No chain ends on the first stage of a
+- All flops but the spare cells are scan flops on four balanced chains. A
+  chain that crosses between branches of the tree, or leaves a scheduled
+  group, goes through a lockup latch. No chain ends on the first stage of a
   synchronizer. Scan outputs are forced low outside test mode.
 
 Resets
@@ -563,9 +563,17 @@ core width for two cell areas:
 
 Each 0.1 mm\ :sup:`2` of standard cells widens the core by about 108 um. The
 east and south rows (1,520 um each and their fillers) fit within their sides
-in both cases. The floorplan computes the core width from the measured cell
-area of the netlist after scan, and the first placement, which adds the
-buffers of timing repair, checks the 56% again.
+in both cases.
+
+Release 1.2 set the core width from the measured cell area of the netlist
+after scan. Its outline is now held: the die is 3,084 x 2,420 um and the
+core 2,323.68 x 1,659.42 um from (380.16, 381.78). The floorplan still
+prints the width that 56% of the current netlist would give, and it stops
+if the die or core that it has made differs from the held figures. The
+revision register therefore cannot widen the core by a site column, and
+the spare cells, which are inserted at placement, never enter the sum. The
+first placement checks the utilization again, with the spares counted
+(57.6% in the trial below, 58.1% in release 1.2).
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -598,6 +606,134 @@ column with its three banks and the PFB and FFT, and the tracker is now the
 largest unit. The channel holds only about 3,100 cells and the record
 buffer, so the placer may use its west part for tracker logic. The first
 placement is judged on its picture and congestion map.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later fix be made in metal and vias alone. They are
+inserted at placement, once the scan chains are stitched and the cells are
+legal, straight into free sites, so no spare flop enters a chain and no
+functional cell moves. Every spare is fixed and dont-touch from then on, and
+is named ``spare_<cell>_<n>`` after its kit cell without the ``sg13g2_`` prefix
+(``spare_nand2_1_12``). ``make spares`` lists the free ones by type and
+place, or by distance from a point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell in a cluster
+     - Count
+     - Inputs each
+   * - ``sg13g2_inv_1``
+     - 2
+     - 1
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+     - 1
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 2
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 3
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 3
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 2
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - 3
+   * - ``sg13g2_antennanp``
+     - 2
+     - left open
+   * - ``sg13g2_tielo``
+     - 4
+     - serves the 26 inputs above
+
+A cluster takes 203.2 um\ :sup:`2`. Every input is tied low on the
+cluster's own tie cells, so a fix never cuts a net that also holds a
+functional constant. The flop is held in reset with its clock low. The
+diodes stay open until a fix needs one. One more diode stands 15 um in
+front of every eighth SRAM output that drives logic (44 in all), because
+the routing stage gives a diode to every cell input that an SRAM drives, and
+a fix that takes an SRAM output to a new gate needs one too.
+
+The spares take 2% of the standard-cell area: 87 clusters and the 44 diodes
+in the trial placement, 17,919 um\ :sup:`2` of 898,211 um\ :sup:`2`. We
+chose 2% for these reasons:
+
+- Tie sharing (below) frees about 4,600 tie cells, 33,300 um\ :sup:`2` or
+  3.7% of the standard-cell area. The spares take about half of that, so the
+  placed utilization stays below release 1.2's at the same outline.
+- 87 clusters over the 2.55 mm\ :sup:`2` of core outside the macros put a
+  cluster in every 0.03 mm\ :sup:`2`, about 170 um apart, so a fix finds
+  one within about 120 um of any cell.
+- A cluster holds a flop and twelve gates, which covers a typical fix (a
+  missing term, a wrong polarity, a retimed bit) within one cluster.
+
+The clusters follow the logic density. The core is cut into regions of
+250 um, and each region gets clusters in proportion to its cell area. A
+region's cells are split from west to east into shares of equal area, and a
+cluster goes to the cell nearest the middle of each share.
+
+Tie cells
+~~~~~~~~~
+
+Synthesis leaves one tie-high and one tie-low net for the chip. At
+placement each tie cell serves the tied pins near it:
+
+- At most eight gate inputs a tie. The tie's output transistor is about the
+  size of an x1 inverter's, so it keeps the kit's default fanout limit of 8.
+- The pins of a tie lie within 30 um of its output. The check allows
+  40 um, for the legalisation of later stages. A 40 um branch of 0.2 um
+  wire on the smallest gate of the kit (0.0975 um\ :sup:`2`) is an antenna
+  ratio of 82, under the kit's 200, before the tie's own diffusion
+  protects it. Ties go into free sites after legalisation and are fixed
+  there. A pin with no free site within 30 um gets a tie of its own at the
+  nearest one (2 SRAM pins in the trial, at most 34.8 um away).
+- The pins of an SRAM share a tie only with pins of the same SRAM, and that
+  tie stands 12 um in front of them, clear of the halo. Spare inputs have
+  the ties of their cluster.
+- No tied pin may go to a supply rail or to a functional net. Antenna
+  diodes on a tie net do not count as its loads.
+
+The timer does not judge the fanout of a constant pin, so
+``flow/check_ties.tcl`` checks these limits after every stage, with the
+metal revision pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tie cells at placement
+     - Release 1.2
+     - Trial of release 1.3
+   * - Tie-high cells
+     - 4,473
+     - 1,189
+   * - Tie-low cells
+     - 1,539
+     - 585
+   * - Of these, spare ties and revision pairs
+     - none
+     - 348 and 8
+   * - Tied functional pins
+     - 6,012
+     - 6,012
+   * - Tie area (um\ :sup:`2`)
+     - 43,633
+     - 12,875
+
+The trial placed the synthesized netlist with the revision register on the
+held outline.
+
+Each bit of the METAL revision field is a pair of a tie-high and a tie-low
+cell, and one of them drives the bit. Both cells and their nets are
+dont-touch from the floorplan on. They are left out of tie sharing and of
+the scan stitch's search for a tie-high, and the pair is fixed side by side
+in one row near the bit's loads. The check after every stage requires both
+named cells of every bit, with exactly one of them driving it.
 
 Clock tree and skew schedule
 ----------------------------
@@ -869,13 +1005,13 @@ start from the state that run ends in.
    * - ``workload``
      - one sample a cycle and no loss with ``rec_ready`` high, blocks and records against the model
    * - ``reset_alone``
-     - each reset alone in mid-traffic, and a write that overlaps ``rst_n``
+     - each reset alone in mid-traffic with REVISION read after each, and a write that overlaps ``rst_n``
    * - ``reset_random``, seeds 3 and 8
      - resets of every kind at random times from a random start state, after a spell in test mode
    * - ``stall``
      - ``rec_ready`` low for 400 us, discards and lost records against the bus, recovery
    * - ``spi``
-     - aborted frames, extra ``spi_sck`` edges, the time snapshot, QCFG changes
+     - aborted frames, extra ``spi_sck`` edges, the time snapshot, QCFG changes, a write to REVISION that changes no register
    * - ``retune``, ``dumps``
      - commits and retunes, the dump schedule with short recorder pauses
    * - ``first_access``, then ``spi_reset_sweep``
@@ -918,8 +1054,16 @@ The sweeps apply each reset at its minimum length: ``rst_n`` low for 20 ns,
 queue entry without an accepted push never reaches a sample that is still
 to be read. It covers the surviving mutant of the entry write enable.
 
+The scan shift check shifts a pattern through every chain of the placed or
+final netlist. It and the floorplan check leave the spare cells out by name
+and print how many they left out. Every other flop must be a scan flop in a
+chain, and ``make scan-bypass-bad`` shows that both checks still fail on a
+functional flop taken out of its chain.
+
 These are not covered:
 
+- the spare flops, which are not scan flops. Their clock and reset are tied
+  low, so their faults are not testable until a fix connects them,
 - bit 27 and above of ``sample``, which are set only when markers stop for
   1.34 s or more, far beyond a bench run,
 - the record buffer in ``ring_reset_sweep``, because ``soft_reset`` ends with
@@ -928,8 +1072,9 @@ These are not covered:
 Status
 ------
 
-RTL freeze is declared at commit 6030c18, the last commit that changed
-``rtl/``. The routed chip and its sign-off runs called for changes to the
+RTL freeze is declared at commit 6030c18. Release 1.3 changes ``rtl/``
+once after it, to add the read-only REVISION register
+(runs/revision_register.rst). The routed chip and its sign-off runs called for changes to the
 flow scripts only (runs/final1/record.rst). From the freeze on, a change to
 ``rtl/`` needs a reason from a report, a review finding or a failing test,
 and is recorded in ``runs/`` with that reason. The sizes in this document

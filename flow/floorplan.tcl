@@ -145,9 +145,13 @@ foreach inst [$block getInsts] {
 }
 set channelizer_area [expr {$cell_area * $channelizer_register_area / $register_area}]
 
+# The core width is held at the 56% that release 1.2's netlist asked for.
+# Derived afresh, the revision register could add a site column and move
+# the die past its goal, so the derived width is only printed.
 set utilization 0.56
-set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set derived_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
+set derived_width [expr {ceil($derived_width / $site_width) * $site_width}]
+set core_width 2323.68
 set die_width [expr {ceil($core_width + 2 * $core_inset)}]
 
 # Keep the core on whole rows and sites from the die origin.
@@ -157,12 +161,25 @@ set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, PFB and FFT %.0f um2" $cell_area $macro_area $channelizer_area]
+puts [format "Floorplan: %.0f%% of these cells would give a core %.2f um wide, held at %.2f um" \
+  [expr {100 * $utilization}] $derived_width $core_width]
 puts [format "Floorplan: die %.1f x %.1f um, core %.2f x %.2f um at (%.2f, %.2f)" \
   $die_width $die_height $core_width $core_height $core_x0 $core_y0]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+# HELD OUTLINE
+# Release 1.2's die and core, read back from the block.
+set held {die {0 0 3084.0 2420.0} core {380.16 381.78 2703.84 2041.2}}
+foreach {name box} [list die [$block getDieArea] core [$block getCoreArea]] {
+  set made [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set wanted [lmap value [dict get $held $name] {dbu $value}]
+  if {$made ne $wanted} {
+    error "floorplan: the $name is [lmap value $made {um $value}], release 1.2 held [dict get $held $name]"
+  }
+}
 
 # TRACKS
 # Metal1 to Metal5 on the cell grid (site width across, nine tracks a row).
@@ -335,4 +352,29 @@ foreach first $macros {
   }
 }
 
+# METAL REVISION PAIRS
+# Each bit of the metal revision field is a tie-high and a tie-low cell, and
+# one of the two drives it, so that the bit flips in metal alone. Both cells
+# and their nets are dont-touch from here on. Their supplies are connected
+# here, since global_connect passes over a dont-touch cell.
+set metal_bits 4
+set pairs 0
+foreach inst [$block getInsts] {
+  if {![string match *u_metal_bit*u_tie_high [$inst getName]]} { continue }
+  set low [$block findInst [regsub {u_tie_high$} [$inst getName] u_tie_low]]
+  if {$low eq "NULL"} { error "floorplan: [$inst getName] has no tie-low beside it" }
+  foreach cell [list $inst $low] {
+    [$cell findITerm VDD] connect [$block findNet VDD]
+    [$cell findITerm VSS] connect [$block findNet VSS]
+    $cell setDoNotTouch 1
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+  }
+  incr pairs
+}
+if {$pairs != $metal_bits} { error "floorplan: $pairs metal revision pairs, $metal_bits expected" }
+puts "Floorplan: $pairs metal revision pairs kept"
+
+source [file dirname [info script]]/check_ties.tcl
 write_db $build/2_floorplan.odb

@@ -28,8 +28,6 @@ source [file dirname [info script]]/scan_stitch.tcl
 # REPAIR
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_utilization 70
@@ -37,10 +35,18 @@ repair_timing -setup -repair_tns 100 -max_utilization 70
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
+
+# TIES AND SPARES
+# Both go into free sites once the cells are legal. Ties go first, since
+# they must sit near their pins. Spares come after the stitch, so that no
+# spare flop enters a chain.
+source [file dirname [info script]]/ties.tcl
+source [file dirname [info script]]/spares.tcl
 check_placement -verbose
 
 # New cells from placement and repair get their supplies.
 global_connect
+source [file dirname [info script]]/check_ties.tcl
 write_db $build/4_place.odb
 
 # REPORTS

@@ -144,10 +144,11 @@ for {set k 1} {$k <= $chain_count} {incr k} {
 
 # STITCH
 # A lockup latch, open while the launching branch is low, goes in wherever a
-# chain moves to another branch of the same edge.
+# chain moves to another branch of the same edge. The tie-high cells of the
+# metal revision bits are dont-touch and never serve the latches.
 set tie_high NULL
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_tiehi"} {
+    if {[[$inst getMaster] getName] eq "sg13g2_tiehi" && ![$inst isDoNotTouch]} {
         set tie_high [[$inst findITerm L_HI] getNet]
     }
 }

@@ -22,20 +22,27 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION
-# Cells and macros over the core. Placement adds ties, buffers and sizing to
-# the synthesized area that set the core, hence the tolerance.
+# Cells, spares included, and macros over the core. Placement adds buffers,
+# sizing and the spares to the synthesized area that set the core, hence
+# the tolerance. Fill cells are not counted.
 set target 56.0
 set tolerance 4.0
 set area 0.0
+set spare_area 0.0
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isCore]} {
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  }
+  if {[$master getType] eq "CORE_SPACER" || !([$master isBlock] || [$master isCore])} { continue }
+  set cell [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {$area + $cell}]
+  if {[$master isCore]} { set cell_area [expr {$cell_area + $cell}] }
+  if {[string match spare_* [$inst getName]]} { set spare_area [expr {$spare_area + $cell}] }
 }
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
 check [expr {abs($utilization - $target) <= $tolerance}] \
   [format "utilization %.1f%% within %.0f points of %.0f%%" $utilization $tolerance $target]
+puts [format "Spares: %.0f um2, %.2f%% of %.0f um2 of standard cells" $spare_area \
+  [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}] $cell_area]
 
 # MACROS
 # Inside the core, on the manufacturing grid, 40 um apart, and either flush
@@ -236,10 +243,23 @@ proc chain_from {net} {
   }
   return $length
 }
+# Spares are left out by name. Every other flop must be a scan flop.
 set scan_flops 0
+set plain_flops 0
+set spares 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr scan_flops }
+  set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    if {[$master isSequential]} { incr spare_flops }
+  } elseif {[$master findMTerm SCD] ne "NULL"} {
+    incr scan_flops
+  } elseif {[string match sg13g2_df* [$master getName]]} {
+    incr plain_flops
+  }
 }
+puts "Scan chains: $spares spare cells left out by name, $spare_flops of them flops"
 set lengths {}
 for {set i 0} {$i < 4} {incr i} {
   set bterm [$block findBTerm "scan_in\\\[$i\\\]"]
@@ -255,6 +275,7 @@ for {set i 0} {$i < 4} {incr i} {
 set chained [expr [join $lengths +]]
 check [expr {[lsearch $lengths 0] < 0}] "four scan chains ($lengths)"
 check [expr {$chained == $scan_flops && $scan_flops > 0}] "chains hold all $scan_flops scan flops ($chained)"
+check [expr {$plain_flops == 0}] "every flop outside the spares is a scan flop ($plain_flops are not)"
 # Shift time follows the longest chain. A chain may run a few flops long so
 # that no cut falls inside a synchronizer.
 set longest [tcl::mathfunc::max {*}$lengths]

@@ -121,9 +121,17 @@ def main():
 
     # FLOP COUNT
     # A scan flop left out of the listing would shift nowhere and pass.
+    # Spare cells are left out by name, and every other flop must be a scan
+    # flop.
     lengths = expected_lengths(args.chains)
     listed = sum(flops for flops, _ in lengths.values())
-    in_netlist = len(re.findall(r"^\s*sg13g2_sdf\w*\s", netlist.read_text(), re.M))
+    cells = re.findall(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\(", netlist.read_text(), re.M)
+    spares = [(master, name) for master, name in cells if name.lstrip("\\").startswith("spare_")]
+    functional = [(master, name) for master, name in cells if not name.lstrip("\\").startswith("spare_")]
+    in_netlist = sum(1 for master, _ in functional if master.startswith("sg13g2_sdf"))
+    plain = [name for master, name in functional if master.startswith("sg13g2_df")]
+    spare_flops = sum(1 for master, _ in spares if master.startswith(("sg13g2_df", "sg13g2_sdf")))
+    print(f"spare cells left out by name: {len(spares)}, {spare_flops} of them flops")
     print(f"scan flops: {in_netlist} in the netlist, {listed} in the listing")
 
     # SHIFT
@@ -142,6 +150,9 @@ def main():
     failures = 0 if result.returncode == 0 and re.search(r"^PASS", text, re.M) else 1
     if in_netlist != listed:
         print(f"ERROR the netlist has {in_netlist} scan flops and the listing {listed}")
+        failures += 1
+    if plain:
+        print(f"ERROR {len(plain)} flops outside the spares are not scan flops, {plain[0]} first")
         failures += 1
     print(f"{'chain':>5} {'flops':>6} {'listed':>7} {'shifted':>8}")
     for chain, (flops, delay) in sorted(lengths.items()):

@@ -1,0 +1,72 @@
+TIE_DB ?= $(BUILD)/4_place.odb
+SPARE_DB ?= $(BUILD)/8_final.odb
+ECO_READY := $(BUILD)/eco_ready
+
+.PHONY: eco-ready check-ties check-ties-bad floorplan-outline-bad scan-bypass-bad spares
+
+eco-ready: floorplan-outline-bad check-ties check-ties-bad scan-bypass-bad
+
+# METAL REVISION PAIRS, TIES AND SPARES
+# Every stage runs flow/check_ties.tcl on its own database. This runs it on
+# TIE_DB, the placed database unless told otherwise.
+check-ties: $(TIE_DB)
+	@mkdir -p $(LOGS)
+	CHECK_DB=$< $(OPENROAD) -log $(LOGS)/check_ties.log flow/check_ties.tcl
+
+# The check must fail on a bit that lost its tie-high and on a bit whose
+# load went to a new tie, and on a shared tie with nine pins or a pin over
+# 40 um away.
+check-ties-bad: $(BUILD)/4_place.odb
+	@mkdir -p $(ECO_READY) $(LOGS)
+	CASE_IN=$< CASE_OUT=$(ECO_READY)/metal_bit_moved.odb $(OPENROAD) -log $(LOGS)/metal_bit_moved.log \
+	  tests/cases/own/metal_bit_moved.tcl
+	@if CHECK_DB=$(ECO_READY)/metal_bit_moved.odb $(OPENROAD) flow/check_ties.tcl \
+	  > $(LOGS)/check_ties_bits_bad.log 2>&1; then \
+	  echo "FAIL check_ties passed a lost and a moved metal revision bit"; exit 1; fi
+	@grep -q 'has only its u_tie_low' $(LOGS)/check_ties_bits_bad.log && \
+	  grep -q 'driven by 0 cells of its pair' $(LOGS)/check_ties_bits_bad.log || \
+	  { echo "FAIL check_ties stopped for another reason, see $(LOGS)/check_ties_bits_bad.log"; exit 1; }
+	CASE_IN=$< CASE_OUT=$(ECO_READY)/tie_overload.odb $(OPENROAD) -log $(LOGS)/tie_overload.log \
+	  tests/cases/own/tie_overload.tcl
+	@if CHECK_DB=$(ECO_READY)/tie_overload.odb $(OPENROAD) flow/check_ties.tcl \
+	  > $(LOGS)/check_ties_fanout_bad.log 2>&1; then \
+	  echo "FAIL check_ties passed a tie with nine pins and a pin out of reach"; exit 1; fi
+	@grep -q 'serves 9 pins, over the limit of 8' $(LOGS)/check_ties_fanout_bad.log && \
+	  grep -q 'over the limit of 40 um' $(LOGS)/check_ties_fanout_bad.log || \
+	  { echo "FAIL check_ties stopped for another reason, see $(LOGS)/check_ties_fanout_bad.log"; exit 1; }
+	@grep FAIL $(LOGS)/check_ties_bits_bad.log $(LOGS)/check_ties_fanout_bad.log
+	@echo "PASS check_ties fails on lost and moved revision bits and on an overloaded tie"
+
+# HELD OUTLINE
+# The floorplan must stop when the die and core come out other than held.
+floorplan-outline-bad: $(BUILD)/1_synth.v
+	@mkdir -p $(ECO_READY)/outline $(LOGS)
+	cp $< $(ECO_READY)/outline/1_synth.v
+	@if FLOW_BUILD=$(ECO_READY)/outline $(OPENROAD) tests/cases/floorplan/outline_moved.tcl \
+	  > $(LOGS)/floorplan_outline_bad.log 2>&1; then \
+	  echo "FAIL floorplan passed a die and core one site column wider than held"; exit 1; fi
+	@grep 'release 1.2 held' $(LOGS)/floorplan_outline_bad.log || \
+	  { echo "FAIL floorplan stopped for another reason, see $(LOGS)/floorplan_outline_bad.log"; exit 1; }
+	@echo "PASS floorplan fails when the die and core move"
+
+# FUNCTIONAL FLOP OUT OF ITS CHAIN
+# With the spares left out by name, the floorplan check and the scan shift
+# must still fail on a functional flop that left its chain.
+scan-bypass-bad: $(BUILD)/4_place.odb
+	@mkdir -p $(ECO_READY) $(LOGS)
+	CASE_IN=$< CASE_CHAINS=$(BUILD)/scan_chains.txt CASE_OUT=$(ECO_READY)/scan_bypass.odb \
+	  $(OPENROAD) -log $(LOGS)/scan_bypass.log tests/cases/own/scan_flop_bypassed.tcl
+	@if CHECK_DB=$(ECO_READY)/scan_bypass.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(LOGS)/check_floorplan_bypass.log 2>&1; then \
+	  echo "FAIL check_floorplan passed a functional flop out of its chain"; exit 1; fi
+	@grep -E 'left out by name|FAIL chains hold' $(LOGS)/check_floorplan_bypass.log
+	@if scripts/scan_shift_check.py --db $(ECO_READY)/scan_bypass.odb --chains $(BUILD)/scan_chains.txt \
+	  --work $(ECO_READY)/scan_bypass --threads $(THREADS) > $(LOGS)/scan_shift_bypass.log 2>&1; then \
+	  echo "FAIL scan-shift passed a functional flop out of its chain"; exit 1; fi
+	@grep -E 'left out by name|ERROR' $(LOGS)/scan_shift_bypass.log
+	@echo "PASS check_floorplan and scan-shift fail on a functional flop out of its chain"
+
+# FREE SPARES
+# By type and place, or by distance from NEAR="x y" in um.
+spares: $(SPARE_DB)
+	DATABASE=$< $(OPENROAD) scripts/list_spares.tcl
