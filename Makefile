@@ -141,3 +141,5 @@ signoff: gds views
 include flow/back.mk
 include flow/own.mk
 include flow/handoff.mk
+include flow/eco_ready.mk
+include flow/eco_metal.mk

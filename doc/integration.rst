@@ -428,6 +428,87 @@ Some figures of the views are estimates:
 - The LEF is an abstract. It blocks the whole die, so it serves placement in
   a package or a board view, not routing over the chip.
 
+Metal-only ECO
+--------------
+
+From release 1.3 the layout holds spare cells and the four metal revision
+bits, so that a later fix can be made in metal and vias alone. The stage
+``flow/eco_metal.tcl`` applies a change list to the routed final database,
+routes only the nets that the list touches and writes a new database and GDS
+into a folder of its own. It never adds, removes or moves a cell and never
+removes fill. It stops if any cell differs from the released database in
+master, place or orientation, or if the router leaves a marker or a touched
+net breaks the antenna rule.
+
+We make a metal revision in four steps:
+
+1. ``make eco-metal-cells`` lists the spares and the revision cells of
+   ``build/flow/8_final.odb`` with their masters, places and output nets in
+   ``build/flow/eco_metal/cells.txt``.
+2. We write the change list and the RTL change that matches it. For a
+   revision bit the RTL change is the new ``METAL_REVISION`` in
+   ``rtl/rsr_regs.sv``.
+3. ``make eco-metal ECO_LIST=FILE`` runs the stage and the tie check on its
+   result, and writes ``8_final.odb``, ``8_final.v`` and ``8_final.gds`` into
+   ``build/flow/eco_metal/``. ``make eco-metal-bad`` shows that the stage
+   refuses a list that would move or add a cell and an input whose cells
+   moved.
+4. ``make eco-metal-rtl`` synthesizes the RTL with the patch named by
+   ``ECO_RTL_PATCH``, and ``signoff run signoff/donegal_rsr_metal_trial.toml
+   --only frozen,faults,equiv,lvs,drc`` judges the new layout. Its frozen check
+   starts from the released database and keeps base layers, placement,
+   outline and pins. Its fault moves one cell and must fail frozen.
+
+A change list holds one change a line, and ``#`` starts a comment. Names are
+written as in the database, brackets with their backslash
+(``g_metal_revision\[0\]``), and places in um as ``cells.txt`` gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Change
+   * - ``cell NAME MASTER X Y``
+     - none. It names a cell whose pins the list changes, with the master
+       and place that the list was written for.
+   * - ``net NAME``
+     - a new net without pins
+   * - ``connect CELL/PIN NET``
+     - a pin that is on no net joins ``NET``
+   * - ``disconnect CELL/PIN NET``
+     - the pin leaves ``NET``
+   * - ``move CELL/PIN FROM TO``
+     - the pin leaves net ``FROM`` and joins net ``TO``
+
+- Every cell in a ``connect``, ``disconnect`` or ``move`` line needs its
+  ``cell`` line. A cell that is missing, of another master or in another
+  place stops the stage, because the change would need a new or moved
+  instance.
+- Every touched net must end with exactly one driver. A net left with no pin
+  is removed.
+- A spare's input is moved from its spare tie net to the new net, and its
+  output is connected.
+- The stage inserts no antenna diode. A touched net that breaks the antenna
+  rule stops it, and the list then connects a free spare diode
+  (sg13g2_antennanp, pin ``A``) to that net.
+
+Flipping revision bit 0 from 0 to 1 moves the bit's net from the tie-low
+cell to the tie-high cell of its pair. ``X``, ``Y`` and the nets come from
+``cells.txt``. If the tie-high output is on a net of its own, the last line
+is a ``move`` from that net instead, and the empty net is removed.
+
+::
+
+   cell u_core.u_regs.g_metal_revision\[0\].u_metal_bit.u_tie_low sg13g2_tielo X Y
+   cell u_core.u_regs.g_metal_revision\[0\].u_metal_bit.u_tie_high sg13g2_tiehi X Y
+   disconnect u_core.u_regs.g_metal_revision\[0\].u_metal_bit.u_tie_low/L_LO NET
+   connect u_core.u_regs.g_metal_revision\[0\].u_metal_bit.u_tie_high/L_HI NET
+
+The assembly of the GDS repeats the one in ``flow/finish.tcl``, front-end fill
+included. That fill is on the base layers but exists only in the GDS, not in
+the databases that the frozen check compares, so a metal revision is built
+from the commit of the release it changes.
+
 Verification status
 -------------------
 

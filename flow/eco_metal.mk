@@ -1,0 +1,73 @@
+.PHONY: eco-metal eco-metal-cells eco-metal-bad eco-metal-rtl eco-metal-signoff
+
+ECO_METAL := $(BUILD)/eco_metal
+ECO_METAL_IN ?= $(BUILD)/8_final.odb
+ECO_METAL_BASE ?= $(ECO_METAL_IN)
+ECO_METAL_CASES := tests/cases/eco_metal
+
+# METAL-ONLY ECO
+# make eco-metal ECO_LIST=FILE applies a change list to the final database
+# and routes the nets it touches (flow/eco_metal.tcl). The new database and
+# GDS go to build/flow/eco_metal/. ECO_METAL_IN takes an earlier metal ECO
+# as the input, and ECO_METAL_BASE then names the released database whose
+# cells the result must keep. The targets name the released database as no
+# prerequisite, because the RTL change of a metal revision would otherwise
+# rebuild the whole flow over it.
+eco-metal:
+	@if [ -z "$(ECO_LIST)" ]; then \
+	  echo "name the change list, for example make eco-metal ECO_LIST=$(ECO_METAL_CASES)/share_tie.eco"; exit 1; fi
+	@mkdir -p $(ECO_METAL)
+	ECO_IN=$(ECO_METAL_IN) ECO_BASE=$(ECO_METAL_BASE) ECO_LIST=$(ECO_LIST) ECO_OUT=$(ECO_METAL) \
+	  $(OPENROAD) -log $(ECO_METAL)/eco_metal.log flow/eco_metal.tcl
+	CHECK_DB=$(ECO_METAL)/8_final.odb $(OPENROAD) -log $(ECO_METAL)/check_ties.log flow/check_ties.tcl
+
+# Spares and revision cells with their places and output nets, to write a
+# change list from
+eco-metal-cells:
+	@mkdir -p $(ECO_METAL)
+	ECO_IN=$(ECO_METAL_IN) ECO_LIST= ECO_OUT=$(ECO_METAL) \
+	  $(OPENROAD) -log $(ECO_METAL)/cells.log flow/eco_metal.tcl
+	@echo "listed in $(ECO_METAL)/cells.txt"
+
+# BAD CASES
+# The stage must stop before it writes a database on a list that would move
+# a cell, on one that would add a cell, and on an input with a cell moved
+# away from the base layers.
+define eco_metal_bad
+	@rm -rf $(ECO_METAL)/bad/$(1)
+	@if ECO_IN=$(2) ECO_BASE=$(ECO_METAL_IN) ECO_LIST=$(3) ECO_OUT=$(ECO_METAL)/bad/$(1) \
+	  $(OPENROAD) flow/eco_metal.tcl > $(ECO_METAL)/bad/$(1).log 2>&1; then \
+	  echo "FAIL eco-metal passed $(1)"; exit 1; fi
+	@grep -q "$(4)" $(ECO_METAL)/bad/$(1).log || \
+	  { echo "FAIL eco-metal stopped on $(1) for another reason, see $(ECO_METAL)/bad/$(1).log"; exit 1; }
+	@if [ -e $(ECO_METAL)/bad/$(1)/8_final.odb ]; then echo "FAIL eco-metal wrote a database for $(1)"; exit 1; fi
+	@grep -m 1 "$(4)" $(ECO_METAL)/bad/$(1).log
+	@echo "PASS eco-metal fails on $(1)"
+endef
+
+eco-metal-bad:
+	@mkdir -p $(ECO_METAL)/bad
+	$(call eco_metal_bad,moved_cell,$(ECO_METAL_IN),$(ECO_METAL_CASES)/bad_moved_cell.eco,the list would move)
+	$(call eco_metal_bad,new_cell,$(ECO_METAL_IN),$(ECO_METAL_CASES)/bad_new_cell.eco,the list would add)
+	CASE_IN=$(ECO_METAL_IN) CASE_OUT=$(ECO_METAL)/bad/moved_input.odb \
+	  $(OPENROAD) -log $(ECO_METAL)/bad/moved_input_edit.log $(ECO_METAL_CASES)/move_cell.tcl
+	$(call eco_metal_bad,moved_input,$(ECO_METAL)/bad/moved_input.odb,$(ECO_METAL_CASES)/share_tie.eco,cells differ from the base layers)
+
+# TRIAL
+# The RTL of a metal revision carries the same change (ECO_RTL_PATCH, by
+# default metal revision bit 0 set). It is synthesized apart from the flow
+# for the equivalence check of the trial configuration.
+ECO_RTL_PATCH ?= $(ECO_METAL_CASES)/metal_revision_1.patch
+
+eco-metal-rtl:
+	rm -rf $(ECO_METAL)/rtl
+	mkdir -p $(ECO_METAL)/rtl
+	cp -r rtl $(ECO_METAL)/rtl/rtl
+	patch -s -p1 -d $(ECO_METAL)/rtl < $(ECO_RTL_PATCH)
+	SYNTH_OUT=$(ECO_METAL)/synth \
+	  SYNTH_RTL="$(ECO_METAL)/rtl/rtl/rsr_pkg.sv $(filter-out $(ECO_METAL)/rtl/rtl/rsr_pkg.sv,$(patsubst rtl/%,$(ECO_METAL)/rtl/rtl/%,$(RTL)))" \
+	  yosys -q -l $(ECO_METAL)/synth.log -c flow/synth.tcl
+	cp $(ECO_METAL)/synth/donegal_rsr.synth.v $(ECO_METAL)/1_synth.v
+
+eco-metal-signoff:
+	signoff run signoff/donegal_rsr_metal_trial.toml --out build/signoff/eco_metal
