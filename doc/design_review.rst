@@ -6,7 +6,11 @@ below is a concrete case that was worked through the plan and failed. The
 specification carries all the fixes. Findings R1 to R11 come from the first
 review, which covered ordinary operation, limits and mode changes, and the
 budgets. Findings S1 to S6 come from a second review of the revised plan and
-were found by reading, without a run.
+were found by reading, without a run. Findings T1 to T12 come from a third
+review, of the plan for release 1.3 (revision register, spare cells, shared
+tie cells and a metal-only ECO stage), by two reviewers who got only the
+specification and that plan. Their status is given for branch
+``eco-ready``, where that work stands; release 1.3 has not been built.
 
 The table records what covers each finding and whether it has run. The
 testbench runs are named by their ``+test`` argument. The status column is
@@ -213,6 +217,116 @@ updated as runs land.
      - run and passed (bench, commit 2e867af), and the sweep on
        the RTL of 6030c18; since 65e2afd the sweep also moves ``rst_n``
        through the data bits of a read
+   * - T1
+     - The closure targets of release 1.3 list only physical checks, while
+       the RTL changes after freeze and tie sharing moves every tied pin,
+       the SRAM control pins included. Without the bench on both netlists and
+       an equivalence result at release, a later metal fix has no baseline.
+     - high
+     - The release 1.3 sign-off runs the whole bench on the RTL and on the
+       synthesized and final netlists (``gatesim``) and the equivalence of
+       the netlists (``equiv``). The tie check fails a tie net that mixes
+       SRAM, spare and other loads.
+     - ``make signoff`` of release 1.3; ``make check-ties-bad``
+     - open: release 1.3 not built; the tie check and its bad cases ran on
+       a trial placement
+   * - T2
+     - The metal-only trial flips one revision bit, which uses no spare, cuts
+       no shared tie net and touches no timed path. The first real fix would
+       be the first use of the stage on spares, clocks and antennas.
+     - high
+     - A second trial uses spare gates, a spare flop on ``smp_clk`` and a
+       spare diode, and passes timing at three corners, the clock report and
+       the bench.
+     - second trial on the release 1.3 database
+     - open: not written
+   * - T3
+     - A database compare may miss a change in base layers that keeps every
+       placement, such as fill on Activ or GatPoly written again or a master
+       swapped in place.
+     - high
+     - The metal-only stage writes no fill below Metal1 and changes no
+       master. Sign-off's ``frozen`` check judges the layers with a
+       ``[[fault]]`` that moves one cell.
+     - ``frozen`` with its fault in the trial configuration
+     - open: trial on the release 1.2 layout only
+   * - T4
+     - Spares left out of checks by name stay left out once a fix has used
+       them, so a used spare flop escapes the clock report and the scan
+       check.
+     - high
+     - The tie check calls a spare free by its connections (inputs on spare
+       ties, outputs open). A used spare must be listed by the fix.
+     - ``make check-ties`` after each stage
+     - open: the used-spare case has no bad input yet
+   * - T5
+     - Spare flops are not scan flops. A fix that uses one adds state that
+       test cannot load or observe, and its clock needs a leaf of the tree.
+     - medium
+     - Spare flops have their clock and reset tied low, so that they hold
+       0. The specification's test section lists their faults as not
+       testable. A fix that uses one needs new patterns.
+     - ``scripts/check_floorplan.tcl`` and the scan shift, which count the
+       spares they leave out
+     - run on a trial placement (1,697 spares, 87 flops left out)
+   * - T6
+     - Spare inputs on the tie nets of functional pins: a wrong cut in a
+       fix floats a functional pin.
+     - medium
+     - Spare inputs go to tie cells of their own cluster, and SRAM control
+       pins share a tie only with pins of the same SRAM.
+     - ``make check-ties-bad``
+     - run on a trial placement, passed; the bad cases fail
+   * - T7
+     - A revision bit is swapped at the tie cell pins on Metal1, so every
+       revision change needs new Metal1 and Via1 masks.
+     - medium
+     - Accepted: a fix that changes the revision touches Metal1 and Via1.
+       The pair is placed side by side so the swap is one short route.
+     - the trial's ``frozen`` run
+     - open
+   * - T8
+     - Every revision bit reads 0 at release 1.3, so a bit with no driver
+       or folded to a constant also reads 0 in the bench.
+     - medium
+     - The tie check fails a bit that is not driven by exactly one cell of
+       its pair. The trial flips a bit and checks equivalence against an
+       RTL with the same change.
+     - ``make check-ties-bad`` (bit moved); the trial's equivalence run
+     - partly run: the bad case fails as it should; the trial on release
+       1.3 is open
+   * - T9
+     - Cutting a spare input from its tie exposes its gate to antenna
+       charge on the new route.
+     - medium
+     - Spare diodes are left unconnected and placed in every cluster and
+       beside the SRAM outputs. The metal-only stage repairs antennas with
+       them or by a change of layer.
+     - antenna check of the second trial (T2)
+     - open
+   * - T10
+     - The spare mix has no delay cells and no clock gates, and a spread by
+       logic density puts most spares where routing is tightest.
+     - medium
+     - Open for release 1.3. The mix follows the plan.
+     - none yet
+     - open
+   * - T11
+     - The area balance of the held outline was not given.
+     - low
+     - Ties fell from 43,633 to 12,875 um2 and spares take 17,919 um2
+       (1.99%) in a trial placement, at 57.6% utilization against 58.1%.
+     - trial placement on the release 1.2 flow
+     - run (trial placement, not released)
+   * - T12
+     - A read of the new register at an aliased address, or a bench that
+       holds the expected revision as a literal, can pass for the wrong
+       reason.
+     - low
+     - The ``spi`` run reads REVISION, writes it and reads it back, and
+       reads the other registers unchanged.
+     - ``+test=spi``, ``+test=reset_alone``
+     - run and passed on the RTL of branch ``eco-ready``; aliases not read
 
 The first review also recomputed several budgets of the plan and found them
 sound: the queue schedule for every fixed set of eight tones in sixteen slots

@@ -476,6 +476,10 @@ proc touch {name} {
   set net [$block findNet $name]
   if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $name $net }
 }
+# A cell that kept its master and place but had pins moved to other nets
+# touches only the nets of those pins. In runs/final6 the leaf lifts moved
+# the clock pins of about a hundred registers, and rerouting every net of
+# those registers took 1,443 nets in a round that added six cells.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set entry [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
@@ -483,6 +487,17 @@ foreach inst [$block getInsts] {
     set old [dict get $before $name]
     if {$old eq $entry} { continue }
     if {[lindex $old 1] ne [lindex $entry 1]} { incr moved }
+    if {[lrange $old 0 1] eq [lrange $entry 0 1]} {
+      set old_nets [dict create {*}[lindex $old 2]]
+      foreach {pin net} [lindex $entry 2] {
+        set was [expr {[dict exists $old_nets $pin] ? [dict get $old_nets $pin] : ""}]
+        if {$was ne $net} {
+          touch $was
+          touch $net
+        }
+      }
+      continue
+    }
     foreach {pin net} [lindex $old 2] { touch $net }
   }
   foreach {pin net} [lindex $entry 2] { touch $net }
