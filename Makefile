@@ -33,13 +33,13 @@ endef
 $(STAMPS)/synth: $(RTL) $(SYNTH_SCRIPTS) FORCE
 	$(stamp)
 
-$(STAMPS)/floorplan: flow/floorplan.tcl flow/common.tcl flow/layers.tcl flow/scan_replace.tcl $(BUILD)/1_synth.v FORCE
+$(STAMPS)/floorplan: flow/floorplan.tcl flow/check_ties.tcl flow/common.tcl flow/layers.tcl flow/scan_replace.tcl $(BUILD)/1_synth.v FORCE
 	$(stamp)
 
 $(STAMPS)/pdn: flow/pdn.tcl flow/common.tcl $(BUILD)/2_floorplan.odb FORCE
 	$(stamp)
 
-$(STAMPS)/place: flow/place.tcl flow/common.tcl flow/layers.tcl flow/scan_stitch.tcl $(CONSTRAINTS) $(BUILD)/3_pdn.odb FORCE
+$(STAMPS)/place: flow/place.tcl flow/ties.tcl flow/spares.tcl flow/free_sites.tcl flow/check_ties.tcl flow/common.tcl flow/layers.tcl flow/scan_stitch.tcl $(CONSTRAINTS) $(BUILD)/3_pdn.odb FORCE
 	$(stamp)
 
 # STAGES
@@ -100,6 +100,7 @@ check-floorplan-bad: $(BUILD)/4_place.odb
 # UNIT BENCHES
 # The tracker and recorder comparisons must also fail against a wrong model.
 unit:
+	sh tests/unit/infra/lint.sh
 	python3 tests/unit/channelizer/run_test.py
 	python3 tests/unit/tracker/run_unit.py
 	@if python3 tests/unit/tracker/run_unit.py --break > build/unit_tracker_break.log 2>&1; then \
@@ -112,7 +113,7 @@ unit:
 # CI
 # The bench, coverage, mutants and the flow through placement, with the
 # constraints held to the locked limits on the placed database.
-ci: unit place check-floorplan check-floorplan-bad xprop-rtl xprop-bad formal-queue
+ci: unit place check-floorplan check-floorplan-bad xprop-rtl xprop-bad formal-queue eco-ready
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb --out build/signoff/early
 
@@ -131,7 +132,8 @@ endif
 endif
 signoff: gds views
 	status=0; \
-	$(MAKE) -k back-checks eco-setup-bad check-floorplan xprop formal-queue || status=1; \
+	$(MAKE) -k back-checks eco-setup-bad check-floorplan xprop formal-queue eco-ready || status=1; \
+	$(MAKE) check-ties TIE_DB=$(BUILD)/8_final.odb || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(BUILD)/8_final.odb || status=1; \
 	$(MAKE) handoff-docs RUN=$(RUN) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/donegal_rsr || status=1; \

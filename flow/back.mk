@@ -9,19 +9,19 @@ finish: $(BUILD)/8_final.odb
 gds: $(BUILD)/8_final.gds
 
 # CONTENT STAMPS
-$(STAMPS)/cts: flow/cts.tcl flow/skew_schedule.tcl flow/layers.tcl $(CONSTRAINTS) $(BUILD)/4_place.odb FORCE
+$(STAMPS)/cts: flow/cts.tcl flow/check_ties.tcl flow/skew_schedule.tcl flow/layers.tcl $(CONSTRAINTS) $(BUILD)/4_place.odb FORCE
 	$(stamp)
 
-$(STAMPS)/route: flow/route.tcl flow/layers.tcl $(CONSTRAINTS) $(BUILD)/5_cts.odb FORCE
+$(STAMPS)/route: flow/route.tcl flow/check_ties.tcl flow/layers.tcl $(CONSTRAINTS) $(BUILD)/5_cts.odb FORCE
 	$(stamp)
 
-$(STAMPS)/eco: flow/eco.tcl flow/hold_check.tcl flow/skew_schedule.tcl flow/layers.tcl $(CONSTRAINTS) $(BUILD)/6_route.odb FORCE
+$(STAMPS)/eco: flow/eco.tcl flow/check_ties.tcl flow/hold_check.tcl flow/skew_schedule.tcl flow/layers.tcl $(CONSTRAINTS) $(BUILD)/6_route.odb FORCE
 	$(stamp)
 
-$(STAMPS)/eco_setup: flow/eco_setup.tcl flow/hold_check.tcl flow/layers.tcl $(CONSTRAINTS) $(BUILD)/7_eco.odb FORCE
+$(STAMPS)/eco_setup: flow/eco_setup.tcl flow/check_ties.tcl flow/hold_check.tcl flow/layers.tcl $(CONSTRAINTS) $(BUILD)/7_eco.odb FORCE
 	$(stamp)
 
-$(STAMPS)/finish: flow/finish.tcl flow/metal_fill.py $(BUILD)/7_setup.odb FORCE
+$(STAMPS)/finish: flow/finish.tcl flow/check_ties.tcl flow/metal_fill.py $(BUILD)/7_setup.odb FORCE
 	$(stamp)
 
 # STAGES

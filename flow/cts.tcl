@@ -596,4 +596,5 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $build/reports/5_cts_hold.txt
 report_design_area
 
+source $flow/check_ties.tcl
 write_db $build/5_cts.odb

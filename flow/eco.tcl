@@ -510,10 +510,12 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/reports/7_eco_congestion.rpt
 
-# The clock root was held with set_dont_touch since the tree stage, and
+# The clock roots were held with set_dont_touch since the tree stage, and
 # global_connect leaves such a cell off the rails, so the hold is lifted.
+# Spares and the revision pairs keep theirs; their supplies were joined when
+# they were placed.
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+  if {[$inst isDoNotTouch] && ![regexp {^spare_|u_metal_bit} [$inst getName]]} { $inst setDoNotTouch 0 }
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -526,4 +528,5 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   detailed_route -output_drc $build/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $build/reports/7_eco_antenna.txt
+source $flow/check_ties.tcl
 write_db $eco_out

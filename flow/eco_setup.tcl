@@ -87,7 +87,7 @@ proc lock_cells {} {
 
 # The nets of every new cell are routed afresh.
 proc route_new_cells {} {
-  global block before build pass output
+  global block before build pass output flow
   detailed_placement
   set touched {}
   foreach inst [$block getInsts] {
@@ -104,7 +104,7 @@ proc route_new_cells {} {
   puts "Setup ECO: [dict size $touched] nets rerouted"
   global_route -end_incremental -congestion_report_file $build/reports/7_${pass}_congestion.rpt
   foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+    if {[$inst isDoNotTouch] && ![regexp {^spare_|u_metal_bit} [$inst getName]]} { $inst setDoNotTouch 0 }
   }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
@@ -117,6 +117,7 @@ proc route_new_cells {} {
     detailed_route -output_drc $build/reports/7_${pass}_drc.rpt -droute_end_iter 64 -verbose 1
   }
   check_antennas -report_file $build/reports/7_${pass}_antenna.txt
+  source $flow/check_ties.tcl
   write_db $output
 }
 

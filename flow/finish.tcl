@@ -81,6 +81,7 @@ foreach inst [$block getInsts] {
 puts "Placed $bonds bond pads"
 
 # DATABASE VIEWS
+source [file dirname [info script]]/check_ties.tcl
 write_db $build/8_final.odb
 write_def $build/8_final.def
 write_verilog $build/8_final.v

@@ -139,4 +139,5 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $build/reports/6_antenna.txt
+source $flow/check_ties.tcl
 write_db $build/6_route.odb
