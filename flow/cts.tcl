@@ -540,8 +540,24 @@ foreach clock {smp_clk out_clk} {
   set count 0
   dict for {leaf pins} $leaves {
     if {[mean_arrival $pins $clock rise] > $mean - 0.15} { continue }
-    tune_delay level_leaf_delay [get_pins -of_objects [get_cells $leaf] -filter "direction == input"] \
-      $pins $clock rise $mean
+    # A buffer that drives registers and further buffers is not a leaf:
+    # delay in front of it would also delay the leaves below it, which get
+    # their own. Its registers are delayed on a net of their own. On the
+    # netlist with the revision register, a branch buffer with two out_clk
+    # registers and three leaves got delay for its registers, and a leaf
+    # below it its own as well, and two sinks came out 0.27 ns late.
+    set at [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
+    set out [get_pins -of_objects [get_cells $leaf] -filter "direction == output"]
+    foreach load [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {![is_buffer $cell]} { continue }
+      set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {$next ne "" && [llength [get_pins -quiet -of_objects $next -filter "direction == input"]] > 0} {
+        set at $pins
+        break
+      }
+    }
+    tune_delay level_leaf_delay $at $pins $clock rise $mean
     incr count
   }
   puts [format "Early leaves on %s: %d of %d brought to %.3f ns" $clock $count [dict size $leaves] $mean]
