@@ -153,12 +153,14 @@ if {[info exists ::env(SKEW_SCHEDULE)]} {
 set refresh_parasitics read_parasitics
 
 set trims {}
+set lates {}
 foreach row $skew_schedule {
   lassign $row group edge target fast_target query reason
   set sinks [schedule_sinks $query]
   set arrival [mean_arrival $sinks smp_clk $edge]
   puts [format "ECO: %s at %.3f ns, target %.3f ns" $group $arrival $target]
   if {$target - $arrival > $schedule_tolerance / 3.0} { lappend trims [list $group $edge $target $sinks] }
+  if {$arrival - $target > $schedule_tolerance * 2.0 / 3.0} { lappend lates [list $group $edge $target $sinks] }
 }
 
 # EARLY LEAVES ON EXTRACTED WIRES
@@ -173,6 +175,13 @@ foreach row $skew_schedule {
 # delay in front of its register pins alone: delayed at its input, it took
 # a lifted leaf below it 0.5 ns too late.
 #
+# The smp_clk and out_clk sinks exchange timed data, and the clock report
+# judges their skew as one set, so leaves of both clocks count from the
+# latest ordinary sink of either. Each clock counted from its own until
+# runs/final6, where the sharper out_clk root left the out_clk sinks 0.13 ns
+# ahead of the smp_clk sinks after routing, and the two together spread
+# 0.649 ns at the slow corner (2.770 to 3.419 ns) against the 0.6 ns limit.
+#
 # LATE LEAVES
 # A buffer with a sink within 50 ps of the 3.5 ns insertion limit at the
 # slow corner is sized up from sg13g2_buf_8 to sg13g2_buf_16, and so is the
@@ -183,6 +192,8 @@ set scheduled {}
 foreach row $skew_schedule { lappend scheduled {*}[schedule_sinks [lindex $row 4]] }
 set early_leaves {}
 set late_leaves {}
+set leaf_sets {}
+set latest_of {}
 foreach clock {smp_clk out_clk} {
   set leaves {}
   set latest 0.0
@@ -197,6 +208,14 @@ foreach clock {smp_clk out_clk} {
     if {![is_buffer $cell]} { continue }
     dict lappend leaves [get_full_name $cell] [list $pin $arrival]
   }
+  dict set leaf_sets $clock $leaves
+  dict set latest_of $clock $latest
+}
+set joint_latest [tcl::mathfunc::max {*}[dict values $latest_of]]
+puts [format "ECO: leaves of both clocks count from the latest ordinary sink of either, %.3f ns" $joint_latest]
+foreach clock {smp_clk out_clk} {
+  set leaves [dict get $leaf_sets $clock]
+  set latest $joint_latest
   set count 0
   dict for {leaf entries} $leaves {
     set arrivals [lmap entry $entries {lindex $entry 1}]
@@ -220,7 +239,7 @@ foreach clock {smp_clk out_clk} {
     lappend early_leaves [list $leaf $clock $pins [expr {$mean + ($latest - 0.45 - $first)}] $alone]
     incr count
   }
-  puts [format "ECO: %s latest ordinary sink at %.3f ns, %d leaves to delay" $clock $latest $count]
+  puts [format "ECO: %s latest ordinary sink at %.3f ns, %d leaves to delay" $clock [dict get $latest_of $clock] $count]
 }
 puts "ECO: [llength $late_leaves] leaf and branch buffers above a sink over 3.45 ns to size up"
 
@@ -233,7 +252,7 @@ set crowded 0
 foreach db_net [sta::find_all_clk_nets] {
   if {[llength [$db_net getITerms]] > 9} { incr crowded }
 }
-if {[llength $trims] == 0 && [llength $early_leaves] == 0 && [llength $late_leaves] == 0 && $crowded == 0 && [llength $violators] == 0 && \
+if {[llength $trims] == 0 && [llength $lates] == 0 && [llength $early_leaves] == 0 && [llength $late_leaves] == 0 && $crowded == 0 && [llength $violators] == 0 && \
     $setup >= 0.0 && $hold >= 0.0 && \
     [dict size $hold_endpoints] == 0} {
   puts "ECO: schedule met, no setup or hold violation left, the routed database stands"
@@ -277,6 +296,63 @@ foreach trim $trims {
     tune_delay eco_${group}_delay [list $pin] [list $pin] smp_clk $edge $target
   }
   puts [format "ECO: %s brought to %.3f ns" $group [mean_arrival $sinks smp_clk $edge]]
+}
+
+# LATE GROUPS
+# A group that the routed tree made later than two thirds of the tolerance
+# hangs higher on its own branch: the input of its own chain (its leaf
+# buffer, delay cells, and the inverter of a falling-edge group) moves to
+# the net of the first tree buffer above whose output comes early enough,
+# and delay brings it to the target. Only nets that a buffer drives are
+# taken, so that no group hangs on a pad ahead of the clock root. The next
+# round reads the group on extracted wires and trims it again. In
+# runs/final6 the phase flop, hung on an ordinary leaf at the tree stage
+# since it was on time on estimated wires, came 0.181 ns late at the slow
+# corner against the 0.150 ns tolerance, and the trim above only delays.
+proc any_arrival {pin edge} {
+  set best ""
+  foreach transition {rise fall} {
+    set arrival [clock_arrival $pin smp_clk $edge slow max $transition]
+    if {$arrival ne "" && ($best eq "" || $arrival > $best)} { set best $arrival }
+  }
+  return $best
+}
+foreach late $lates {
+  lassign $late group edge target sinks
+  foreach pin $sinks {
+    set join $pin
+    while {1} {
+      set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $join] -filter "direction == output"]]
+      set master [get_property $cell ref_name]
+      if {![string match sched_${group}_* [get_full_name $cell]] && ![string match eco_${group}_* [get_full_name $cell]] && \
+          ![string match sg13g2_inv* $master] && ![string match sg13g2_dlygate* $master]} { break }
+      set join [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    set chain [expr {[any_arrival $pin $edge] - [any_arrival $join $edge]}]
+    set net [get_nets -of_objects $join]
+    set choice ""
+    for {set level 0} {$level < 8} {incr level} {
+      set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+      if {![string match sg13g2_buf* [get_property $cell ref_name]]} { break }
+      set up [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+      set up_driver [get_pins -quiet -of_objects $up -filter "direction == output"]
+      if {$up_driver eq ""} { break }
+      if {![string match sg13g2_buf* [get_property [get_cells -of_objects $up_driver] ref_name]]} { break }
+      if {[any_arrival $up_driver $edge] + $chain <= $target} {
+        set choice $up
+        break
+      }
+      set net $up
+    }
+    if {$choice eq ""} {
+      puts "ECO: $group: no tree buffer above [get_full_name $pin] is early enough"
+      continue
+    }
+    disconnect_pin [get_nets -of_objects $join] $join
+    connect_pin $choice $join
+    tune_delay eco_${group}_delay [list $join] [list $pin] smp_clk $edge $target
+    puts [format "ECO: %s hung on %s, brought to %.3f ns" $group [get_full_name $choice] [mean_arrival [list $pin] smp_clk $edge]]
+  }
 }
 
 foreach leaf $late_leaves {
