@@ -36,7 +36,11 @@ updated as runs land.
        -1.86 ns. Sign-off hold on the ``smp_clk`` to out_clk paths at all
        three corners.
      - run and passed (``runs/final5``, commit da914b3): insertion, skew and
-       the divider group met at every corner, hold met
+       the divider group met at every corner, hold met. Missed in
+       ``runs/final6`` (commit 45bc5e1): with the out_clk root buffered, the
+       out_clk sinks ended 0.13 ns ahead of the smp_clk sinks and the two
+       together spread 0.649 ns at the slow corner (limit 0.6 ns); the ECO of
+       06eb550 brought them to 0.510 ns on that layout, not yet in a full run
    * - R2
      - A two-flop ``rst_n`` synchronizer on sck releases only after two sck
        edges, which fall inside the first frame. The first command after
@@ -138,7 +142,10 @@ updated as runs land.
        in the specification's clock section
      - run and passed (``runs/final5``, commit da914b3): phase flop 12 ps
        from its slow target and 39 ps from its fast one, window slack at
-       least 0.211 ns at every corner
+       least 0.211 ns at every corner. Missed in ``runs/final6`` (commit
+       45bc5e1): phase flop 181 ps after its slow target, window slack at
+       least 0.413 ns; the ECO of 06eb550 brought it to 26 ps early at slow
+       and 114 ps early at fast on that layout, not yet in a full run
    * - R11
      - Two 1024x32 buffers side by side (1,411 um) do not fit the east half
        of the core, the north row with the record buffer needs 2,154 um, and

@@ -440,9 +440,13 @@ on the routed chip. The README lists what the latest sign-off run passed,
 with the run that gave each figure. The chip is not signed off, and these
 open items concern integration:
 
-- The capture flops sit 2.025 ns ahead of the ordinary sinks at the slow
-  corner against the 2.0 ns offset limit. Their own target, and the hold at
-  the digitizer pins, are met.
-- The latest unscheduled sink is 74 ps inside the 3.5 ns insertion limit at
-  the slow corner.
+- In the latest full run (``runs/final6``) the smp_clk and out_clk sinks
+  together spread 0.649 ns at the slow corner against the 0.6 ns limit,
+  and the phase flop, which places the rec_clk edges, came 0.181 ns after
+  its target. The recorder window at the pins held 1.192 ns of setup and
+  0.649 ns of hold there. The ECO of commit 06eb550 brings both within
+  their limits on that run's layout; it has not yet been through a full
+  run.
+- The latest unscheduled sink is 81 ps inside the 3.5 ns insertion limit
+  at the slow corner.
 - The static drop above holds the pad ring's rails ideal.

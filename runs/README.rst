@@ -185,6 +185,39 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - 61,919 and 3,029 diodes
      - ``final5/record.rst``
+   * - closure run 6, first run (stopped)
+     - 94b4712 (RTL of 6030c18)
+     - setup ECO stage, failed on hold
+     - not recorded
+     - 0
+     - -0.051 (setup ECO check, fast)
+     - 0
+     - not run
+     - 3.86
+     - not counted
+     - ``final6/record.rst``
+   * - closure run 6 from a fresh checkout, record run
+     - 45bc5e1 (RTL of 6030c18)
+     - GDS, full ``signoff run --record`` (SIGNOFF PASS); own clock report missed at slow
+     - +0.324 at sign-off (all modes and corners)
+     - 0
+     - +0.054 at sign-off
+     - 0
+     - DRC (with the extra rules) and LVS pass
+     - 3.86
+     - 60,436 and 3,004 diodes
+     - ``final6/record.rst``
+   * - ECO fix on the routed database of closure run 6, two rounds
+     - 06eb550
+     - ECO rounds and clock report only
+     - +0.182 (ECO check, func slow)
+     - 0
+     - +0.032 (ECO check, shift fast)
+     - 0
+     - not run
+     - 3.86
+     - not counted
+     - ``final6/record.rst``
 
 The rec_clk figures are the nine DDR recorder outputs, which cannot be judged
 before the clock tree: with ideal clocks the forwarded clock has no latency,
