@@ -105,31 +105,30 @@ Open:
   insertion limit (smp_clk, 3.419 ns), and with the fix the phase flop
   sits 114 ps early at the fast corner against 150 ps: the slow and fast
   targets of the phase group cannot both be met closely by delay alone.
-- An ECO round reroutes every net of a rewired cell, and every net its
-  pins were on before: round 2 of closure run 6 rerouted 1,443 nets for six
-  new cells. It costs router time, not timing. Branch `eco-ready` touches
-  only the nets of the pins that moved; that change is not on this branch.
+- An ECO round of closure run 6 rerouted every net of a rewired cell, and
+  every net its pins were on before (1,443 nets for six new cells in round
+  2). On this branch a round touches only the nets of the pins that moved.
 - The cell count is 1.9 times the planned 32,000, mostly in the tracker,
   whose per-tone state follows from the accumulator widths that the
   Doppler rates require, and in the tie cells that scan flops without a
   reset need (6,012, one per tied pin).
 - Two mutant survivors remain. Bit 27 of the frame time stuck at 0 (11, `rsr_pfb`) shows only after 2^27 samples without a marker, 1.34 s at 100 MHz, which would take over 20 minutes of simulation. The specification says what the time does without markers, but nothing presets the counter, so no bench run gets there. The write enable of queue entry 0 stuck at 1 (95, `rsr_tracker_queue`) overwrites only a free entry, or the head on the edge that pops it. `tests/formal/queue_overwrite` proves on the tracker by k-induction (sby, smtbmc with z3) that an entry written without an accepted push is never read while it holds a sample, and the proof fails on a tracker that lets a full queue wait (`make formal-queue`). Sign-off still counts 95 as a survivor.
 - The static drop treats the pad ring's rails as ideal: the pads are black boxes to the analysis, so the sources are the 38 VDD and 41 VSS straps that reach the pad ring (`scripts/supply_feeds.tcl`).
-- `tests/unit/infra/lint.sh` fails on this branch: Verilator reports
+- `tests/unit/infra/lint.sh` failed on main: Verilator reports
   SYNCASYNCNET on the two reset nets that the assertions' `disable iff`
-  reads. It is not part of `make ci` here. Branch `eco-ready` waives the
-  warning with its reason and runs the lint in `make unit`.
+  reads. This branch waives the warning with its reason and runs the lint
+  in `make unit`.
 - The doc/ tables generated from a run (`doc/skew_schedule_built.inc`,
   `doc/pad_ring.inc`) still describe release 1.1; closure run 6 was not
   released.
 
-Release 1.3 (branch `eco-ready`, not merged, not signed off): a revision
+Release 1.3 (this branch, `eco-ready`; not signed off): a revision
 register with four metal-programmable bits, spare cells (1,697, 1.99% of
 the standard-cell area), shared tie cells (1,766 serving 8,274 pins), a
 held outline and a metal-only ECO stage with its sign-off configuration.
 Its flow routes clean, but its first ECO round reads the latest smp_clk
 sink at 3.773 ns: a branch fed around the record buffer macro
-(`runs/eco_ready_trial.rst` on that branch).
+(`runs/eco_ready_trial.rst`).
 
 ## Building
 
