@@ -204,9 +204,60 @@ proc free_point {x y} {
   return 1
 }
 
+# A group of buffers across a macro from its driver first looks for a tree
+# buffer above that stands on the group's own side of the macro and has
+# room for one more load. The group then hangs on a new buffer beside it,
+# driven from that tree buffer, with delay in front of the new buffer up to
+# the arrival that the group had before, instead of behind a feed around
+# the macro's end. In the first routed trial of release 1.3
+# (runs/eco_ready_trial.rst) four leaves south of the record buffer hung on
+# a branch north of it through a feed at its west end, about 700 um out and
+# back, and their sinks came 0.7 ns after their estimate.
+proc side_of {box direction x y} {
+  lassign $box x0 y0 x1 y1
+  if {$direction eq "vertical"} {
+    return [expr {$y < $y0 ? "low" : ($y > $y1 ? "high" : "")}]
+  }
+  return [expr {$x < $x0 ? "low" : ($x > $x1 ? "high" : "")}]
+}
+
+proc side_parent {net pins box direction} {
+  lassign [centroid [lmap pin $pins {pin_xy $pin}]] cx cy
+  set side [side_of $box $direction $cx $cy]
+  if {$side eq ""} { return "" }
+  set current $net
+  for {set level 0} {$level < 8} {incr level} {
+    set driver [get_pins -quiet -of_objects $current -filter "direction == output"]
+    if {$driver eq ""} { return "" }
+    if {![string match sg13g2_buf* [get_property [get_cells -of_objects $driver] ref_name]]} { return "" }
+    set up [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+    set up_driver [get_pins -quiet -of_objects $up -filter "direction == output"]
+    if {$up_driver eq ""} { return "" }
+    if {![string match sg13g2_buf* [get_property [get_cells -of_objects $up_driver] ref_name]]} { return "" }
+    # The root and trunk nets carry the whole tree: a load there delays
+    # every sink (tried: hung there, the smp_clk mean rose 0.27 ns).
+    set up_name [get_full_name [get_cells -of_objects $up_driver]]
+    if {[string match clkbuf_regs_* $up_name] || [string match clkbuf_0_* $up_name] || [string match clock_root* $up_name]} { return "" }
+    if {![string match clkbuf_* $up_name]} {
+      set current $up
+      continue
+    }
+    lassign [pin_xy $up_driver] ux uy
+    set clear [expr {[side_of $box $direction $ux $uy] eq $side && [crossed_macro $ux $uy $cx $cy] eq ""}]
+    foreach pin $pins {
+      lassign [pin_xy $pin] lx ly
+      if {[crossed_macro $ux $uy $lx $ly] ne ""} { set clear 0 }
+    }
+    if {$clear && [llength [get_pins -of_objects $up -filter "direction == input"]] < 8} { return $up }
+    set current $up
+  }
+  return ""
+}
+
 set macro_feeds 0
+set macro_hangs 0
 proc route_around_macros {net {depth 0}} {
-  global macro_feeds
+  global macro_feeds macro_hangs
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {$driver eq "" || $depth > 3} { return }
   lassign [pin_xy $driver] dx dy
@@ -225,6 +276,37 @@ proc route_around_macros {net {depth 0}} {
   }
   dict for {found pins} $crossing {
     lassign $found box direction
+    set buffers [expr {[llength [register_clock_pins [get_cells -of_objects $pins]]] == 0}]
+    set parent [expr {$buffers ? [side_parent $net $pins $box $direction] : ""}]
+    set sinks {}
+    set clock ""
+    if {$parent ne ""} {
+      set sinks [register_clock_pins [concat {*}[lmap pin $pins {trace_loads [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]}]]]
+      foreach name {smp_clk out_clk} {
+        if {[llength $sinks] > 0 && [clock_arrival [lindex $sinks 0] $name rise slow] ne ""} {
+          set clock $name
+          break
+        }
+      }
+    }
+    if {$clock ne ""} {
+      estimate_parasitics -placement
+      set before [mean_arrival $sinks $clock rise]
+      set hang macro_hang[incr macro_hangs]
+      lassign [centroid [lmap pin $pins {pin_xy $pin}]] hx hy
+      set hang_net [add_buffer $hang sg13g2_buf_8 $hx $hy]
+      foreach pin $pins {
+        disconnect_pin $net $pin
+        connect_pin $hang_net $pin
+      }
+      connect_pin $parent [get_pins $hang/A]
+      estimate_parasitics -placement
+      tune_delay ${hang}_delay [get_pins $hang/A] $sinks $clock rise $before
+      puts [format "Macro crossing: %d buffers hung on %s, %.3f ns before, %.3f ns after" \
+        [llength $pins] [get_full_name $parent] $before [mean_arrival $sinks $clock rise]]
+      dict unset crossing $found
+      continue
+    }
     lassign $box x0 y0 x1 y1
     set spread 0.0
     set best ""

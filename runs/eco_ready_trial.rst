@@ -75,3 +75,48 @@ put the clusters on other sides.
 um here) and delay them to their old arrival, instead of feeding them
 around the macro; judge it at global route with
 ``scripts/tree_at_global_route.tcl`` before a full run.
+
+Loads across a macro hung on their own side
+-------------------------------------------
+
+The tree stage now hangs a group of buffers across a macro from its
+driver on the nearest tree buffer above that stands on the group's side
+and has room for a load, through a new ``sg13g2_buf_8`` beside the group
+with delay in front of it up to the group's former arrival
+(``flow/cts.tcl``, ``side_parent``); only groups with no such buffer are
+fed around the macro's end. Judged at global route with
+``scripts/tree_at_global_route.tcl``, slow corner, against the trial
+above on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - smp_clk sinks (ns)
+     - smp_clk skew (ns)
+     - out_clk sinks (ns)
+     - out_clk skew (ns)
+     - phase flop (ns, target 3.780)
+   * - fed around the macro (3c50379)
+     - 2.667 to 3.507
+     - 0.840
+     - 2.558 to 3.194
+     - 0.636
+     - 3.874
+   * - hung on its own side, root and trunk nets left out
+     - 2.385 to 2.957
+     - 0.572
+     - 2.543 to 3.270
+     - 0.726
+     - 3.849
+
+The first version took the first such buffer at any level, and nine
+groups hung on the root and trunk nets: every smp_clk sink came later (mean
+2.719 to 2.991 ns on estimated wires, 366 leaves to lift), and it was
+stopped at the tree stage. The second leaves out the root buffer, the
+register trunk and the first level of the tree, and climbs through
+feeds; four groups hung (the four leaves south of the record buffer on
+``clknet_1_1_0_core_smp_clk_regs``, south of the macro), and 32 are still
+fed around a macro end. The latest smp_clk sink at global route came 0.55
+ns earlier. The out_clk tree, which no hang touched, read 76 ps later, and
+the phase flop is still late: neither is judged after routing yet.
