@@ -120,3 +120,22 @@ feeds; four groups hung (the four leaves south of the record buffer on
 fed around a macro end. The latest smp_clk sink at global route came 0.55
 ns earlier. The out_clk tree, which no hang touched, read 76 ps later, and
 the phase flop is still late: neither is judged after routing yet.
+
+Routed with the hang, ECO round 1
+---------------------------------
+
+The same checkout routed clean with the hang, and its first ECO round
+(``flow/eco.tcl`` of 3c50379, without the late-group step and the joint
+leaf reference that main has since gained) read, on extracted wires::
+
+   ECO: Hold check func slow: 17 endpoints under 0.030 ns, worst hold -0.1172 ns, worst setup -0.7145 ns
+   ECO: Hold check func fast: 31 endpoints under 0.030 ns, worst hold -0.0239 ns, worst setup 0.5301 ns
+   ECO: phase at 4.009 ns, target 3.780 ns
+   ECO: smp_clk latest ordinary sink at 3.206 ns, 1111 leaves to delay
+   ECO: out_clk latest ordinary sink at 3.095 ns, 0 leaves to delay
+
+The latest smp_clk sink is now 0.29 ns inside the insertion limit (3.773
+ns before), but 1,111 leaves sit more than 0.5 ns ahead of it, the phase
+flop is 0.229 ns late, and setup misses by 0.71 ns at the slow corner.
+None of these is judged yet: the next step is the tree stage's levelling
+of the smp_clk leaves on this tree, then the ECO with the late-group step.
