@@ -95,7 +95,7 @@ Closed:
 - The ECO rounds see every change that a round made to the netlist (added, removed and resized cells, pins moved to other nets, split clock nets) and stand only on a round that changed nothing; `make signoff` refuses to start without a new `RUN`.
 - Own checks, each seen to fail on a bad input and all run by `make signoff`: floorplan and scan targets, four-state reset simulation, the queue proof, scan shift through every chain of the final netlist, clock report at three corners (insertion, skew, schedule, offsets, recorder window), hold-buffer budget with the core utilization, TopMetal2 spacing, and the closing check of the setup ECO stage (`make eco-setup-bad`, which builds its own setup miss). In closure run 6 all pass but the clock report at the slow corner.
 - Hand-off views: `make views` writes the netlist, GDS, abstract LEF, SPEF and a Liberty model at each corner, and the SDC of each mode, and checks that the views time as the database does.
-- CI (`.ci/run`, `make ci`) runs in about 7 minutes (6 min 29 s for `.ci/run` on commit 94b4712 with an empty HOME and build folder, 4 threads).
+- CI (`.ci/run`, `make ci`) runs in about 7 to 8 minutes: 8 min 3 s for `.ci/run` on commit 784a2ca with an empty HOME and build folder on 4 threads, beside an 8-thread flow run (6 min 29 s on 94b4712 alone).
 
 Open:
 - The two clock-report misses of closure run 6 above, and with them the
