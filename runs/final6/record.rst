@@ -1,5 +1,5 @@
-Closure run 6: the chip select bounded from sck, ECO rounds that see every change, release 1.2
-=============================================================================================
+Closure run 6: the chip select bounded from sck, ECO rounds that see every change
+=================================================================================
 
 This run took the frozen RTL (commit 6030c18) from synthesis to GDS with the
 flow of commit 45bc5e1, in a fresh checkout with an empty build folder:
