@@ -40,7 +40,9 @@ updated as runs land.
        ``runs/final6`` (commit 45bc5e1): with the out_clk root buffered, the
        out_clk sinks ended 0.13 ns ahead of the smp_clk sinks and the two
        together spread 0.649 ns at the slow corner (limit 0.6 ns); the ECO of
-       06eb550 brought them to 0.510 ns on that layout, not yet in a full run
+       06eb550 brought them to 0.510 ns on that layout. Run and passed again in
+       ``runs/final7`` (flow of 06eb550): 0.501 ns together at the slow
+       corner, every clock limit met at three corners
    * - R2
      - A two-flop ``rst_n`` synchronizer on sck releases only after two sck
        edges, which fall inside the first frame. The first command after
@@ -145,7 +147,9 @@ updated as runs land.
        least 0.211 ns at every corner. Missed in ``runs/final6`` (commit
        45bc5e1): phase flop 181 ps after its slow target, window slack at
        least 0.413 ns; the ECO of 06eb550 brought it to 26 ps early at slow
-       and 114 ps early at fast on that layout, not yet in a full run
+       and 114 ps early at fast on that layout. Run and passed again in
+       ``runs/final7`` (flow of 06eb550): 21 ps early at slow and 108 ps
+       early at fast, window slack at least 0.339 ns at every corner
    * - R11
      - Two 1024x32 buffers side by side (1,411 um) do not fit the east half
        of the core, the north row with the record buffer needs 2,154 um, and

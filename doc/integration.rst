@@ -356,7 +356,7 @@ them.
 Power and static IR drop
 ------------------------
 
-The power comes from the sign-off run of the routed chip (``runs/final5``,
+The power comes from the sign-off run of the routed chip (``runs/final7``,
 ``runs/signoff.csv``) at the typical corner, with the activity of the
 sustained workload bench (``test=workload``) between 149,888 ns and
 395,648 ns of bench time. The static drop uses the same activity.
@@ -367,13 +367,13 @@ sustained workload bench (``test=workload``) between 149,888 ns and
    * - Figure
      - Value
    * - Power (sign-off ``power_mw``)
-     - 98.1 mW
+     - 96.2 mW
    * - Power drawn from ``VDD`` in the drop analysis
-     - 68.9 mW
+     - 66.9 mW
    * - Worst static drop on ``VDD``
-     - 4.2 mV (0.35%)
+     - 3.8 mV (0.32%)
    * - Worst static drop on ``VSS``
-     - 2.1 mV (0.17%)
+     - 2.6 mV (0.22%)
    * - Limit per rail
      - 3% (36 mV)
 
@@ -437,16 +437,13 @@ and SPI access at 25 MHz including the first frame after a reset
 (``doc/design_review.rst`` names the run for each finding). Timing at the
 pins, the power grid and its static IR drop, and the scan chains are judged
 on the routed chip. The README lists what the latest sign-off run passed,
-with the run that gave each figure. The chip is not signed off, and these
-open items concern integration:
+with the run that gave each figure. The chip is signed off
+(``runs/final7``), and these items concern integration:
 
-- In the latest full run (``runs/final6``) the smp_clk and out_clk sinks
-  together spread 0.649 ns at the slow corner against the 0.6 ns limit,
-  and the phase flop, which places the rec_clk edges, came 0.181 ns after
-  its target. The recorder window at the pins held 1.192 ns of setup and
-  0.649 ns of hold there. The ECO of commit 06eb550 brings both within
-  their limits on that run's layout; it has not yet been through a full
-  run.
-- The latest unscheduled sink is 81 ps inside the 3.5 ns insertion limit
+- The phase flop, which places the rec_clk edges, sits 21 ps early at the
+  slow corner and 108 ps early at the fast corner, against a tolerance of
+  150 ps; the recorder window at the pins holds at least 0.339 ns of
+  setup or hold at every corner.
+- The latest unscheduled sink is 87 ps inside the 3.5 ns insertion limit
   at the slow corner.
 - The static drop above holds the pad ring's rails ideal.

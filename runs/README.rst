@@ -218,6 +218,17 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - not counted
      - ``final6/record.rst``
+   * - closure run 7 from a fresh checkout, record run
+     - 06eb550 (RTL of 6030c18)
+     - GDS, full ``signoff run --record`` (SIGNOFF PASS), every own check passes
+     - +0.324 at sign-off (all modes and corners)
+     - 0
+     - +0.053 at sign-off
+     - 0
+     - DRC (with the extra rules) and LVS pass
+     - 3.86
+     - 60,460 and 3,002 diodes
+     - ``final7/record.rst``
 
 The rec_clk figures are the nine DDR recorder outputs, which cannot be judged
 before the clock tree: with ideal clocks the forwarded clock has no latency,
