@@ -165,4 +165,5 @@ fast corner, into the SPI request synchronizer (``worst_paths.txt``).
 Release run
 -----------
 
-@RELEASE@
+``signoff run --release`` on the commit that records this run, in the same
+checkout and build: not yet run when this record was written.
