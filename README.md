@@ -84,7 +84,7 @@ Closed:
 - Full-size RTL of every unit, with bit-exact Python models (`model/`) and unit benches (`tests/unit/`).
 - Top-level testbench: twelve runs pass on the RTL, and on the synthesized and final netlists, including the reset sweeps across the SPI handshake (now through the data bits of a read) and the ring commit.
 - Synthesis, scan (four chains of 2,096 to 2,106 flops), pad ring, floorplan, power grid, placement, the clock tree with the skew schedule, routing, the ECO rounds, the setup ECO stage, fill, seal ring, bond pads and GDS, all by `make`.
-- The chip select: its sck copy is bounded into the three `smp_clk` synchronizer pins at 20 ns from the sck edge (`flow/constraints/func.sdc`), and `signoff run` times it (`constrained` 19 of 19 in closure run 6). `signoff/pending` holds no row. The own chip-select check and its bad case, which stood in while the former limit left the paths unbounded, are gone.
+- The chip select: its sck copy is bounded into the three `smp_clk` synchronizer pins at 20 ns from the sck edge (`flow/constraints/func.sdc`), and `signoff run` times it (`constrained` 19 of 19 in closure runs 6 and 7). `signoff/pending` holds no row. The own chip-select check and its bad case, which stood in while the former limit left the paths unbounded, are gone.
 - The ECO rounds see every change that a round made to the netlist (added, removed and resized cells, pins moved to other nets, split clock nets) and stand only on a round that changed nothing; `make signoff` refuses to start without a new `RUN`.
 - Own checks, each seen to fail on a bad input and all run by `make signoff`: floorplan and scan targets, four-state reset simulation, the queue proof, scan shift through every chain of the final netlist, clock report at three corners (insertion, skew, schedule, offsets, recorder window), hold-buffer budget with the core utilization, TopMetal2 spacing, and the closing check of the setup ECO stage (`make eco-setup-bad`, which builds its own setup miss). All pass in closure run 7; in closure run 6 all passed but the clock report at the slow corner.
 - Hand-off views: `make views` writes the netlist, GDS, abstract LEF, SPEF and a Liberty model at each corner, and the SDC of each mode, and checks that the views time as the database does.
@@ -114,8 +114,11 @@ Release 1.3 (branch `eco-ready`, not merged, not signed off): a revision
 register with four metal-programmable bits, spare cells (1,697, 1.99% of
 the standard-cell area), shared tie cells (1,766 serving 8,274 pins), a
 held outline and a metal-only ECO stage with its sign-off configuration.
-Its flow routes clean, but its first ECO round reads the latest smp_clk
-sink at 3.773 ns: a branch fed around the record buffer macro
+Its flow routes clean. Its first trial read the latest smp_clk sink at
+3.773 ns in the first ECO round, from a branch fed around the record
+buffer macro; with loads across a macro hung on a tree buffer on their own
+side, that figure is 3.206 ns, but 1,111 early leaves, a late phase flop
+and -0.71 ns of setup at the slow corner remain open
 (`runs/eco_ready_trial.rst` on that branch).
 
 ## Building
