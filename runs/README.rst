@@ -229,6 +229,17 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - 60,460 and 3,002 diodes
      - ``final7/record.rst``
+   * - closure run 7, release run
+     - c6d17a4 (build of 06eb550)
+     - full ``signoff run --release`` (SIGNOFF PASS, record 20 of 20)
+     - +0.324 at sign-off
+     - 0
+     - +0.053 at sign-off
+     - 0
+     - DRC (without the extra rules, left out at release) and LVS pass
+     - 3.86
+     - 60,460 and 3,002 diodes
+     - ``final7/record.rst``
 
 The rec_clk figures are the nine DDR recorder outputs, which cannot be judged
 before the clock tree: with ideal clocks the forwarded clock has no latency,

@@ -165,5 +165,17 @@ fast corner, into the SPI request synchronizer (``worst_paths.txt``).
 Release run
 -----------
 
-``signoff run --release`` on the commit that records this run, in the same
-checkout and build: not yet run when this record was written.
+``signoff run --release`` refuses ``--record``, so it ran after the record
+run, on commit c6d17a4 (which adds this record, the recorded figures and
+the generated tables, and changes none of the flow's inputs), in the same
+checkout and build, with nothing rebuilt and its own output folder
+(``build/signoff/release``)::
+
+   PASS  drc          3 of 3 items passed, 1198 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          26 of 26 items passed, 1270 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS donegal_rsr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every recorded figure equals the record run's (record 20 of 20). This
+layout is named release 1.2 (commit c6d17a4).

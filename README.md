@@ -21,9 +21,9 @@ Registers are coloured by unit.
 
 The design is **signed off**: closure run 7 ends in SIGNOFF PASS for
 `donegal_rsr`, both modes, three corners, and passes every own check.
-Its release run (`signoff run --release` on the commit that records it, in
-the same build) comes next; the layout is named release 1.2 once that
-passes.
+Its release run (`signoff run --release` on commit c6d17a4, which records
+it, in the same build) also ends in SIGNOFF PASS (30 passed, record 20 of
+20). This layout is named **release 1.2** (commit c6d17a4).
 
 - **Closure run 7** (flow of commit 06eb550, `runs/final7`): the frozen RTL
   of 6030c18, from a fresh checkout with an empty build folder, `make
