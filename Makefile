@@ -74,7 +74,8 @@ pictures-final: $(BUILD)/8_final.odb
 	PICTURE_DB=$< PICTURE_DIR=$(BUILD)/pictures_final QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $(LOGS)/pictures_final.log scripts/layout_dump.tcl
 	klayout -zz -r scripts/layout_picture.py -rd dump=$(BUILD)/pictures_final \
-	  -rd layout_png=runs/$(RUN)/layout.png -rd congestion_png=runs/$(RUN)/congestion.png
+	  -rd layout_png=runs/$(RUN)/layout.png -rd congestion_png=runs/$(RUN)/congestion.png \
+	  -rd spares_png=runs/$(RUN)/spares.png
 
 # Excerpts of the placement reports for the run record
 record: check-floorplan pictures

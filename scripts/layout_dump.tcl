@@ -15,9 +15,12 @@ proc box_line {kind box {label ""}} {
 set file [open $out/instances.txt w]
 puts $file [box_line die [$block getDieArea]]
 puts $file [box_line core [$block getCoreArea]]
+# Spare cells (named spare_*) are a class of their own, for the spare picture.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[string match spare_* [$inst getName]]} {
+    puts $file [box_line spare [$inst getBBox] [$master getName]]
+  } elseif {[$master isBlock]} {
     regexp {(u_[a-z_0-9]+)\.u_macro$} [$inst getName] -> label
     puts $file [box_line macro [$inst getBBox] $label]
   } elseif {[$master isPad]} {

@@ -76,13 +76,15 @@ for kind, coords, label in boxes:
         index = 2
     elif kind == 'macro':
         index = 3
+    elif kind == 'spare':
+        index = 4
     elif ALIASES.get(kind, kind) in unit_index:
         index = unit_index[ALIASES.get(kind, kind)]
     else:
         index = 4
     shape = outline(coords) if kind in ('die', 'core') else um_box(coords)
     top.shapes(layout.layer(index, 0)).insert(shape)
-    if label:
+    if label and kind != 'spare':
         box = um_box(coords)
         top.shapes(layout.layer(5, 0)).insert(pya.DText(label, box.center().x, box.center().y))
 
@@ -128,3 +130,43 @@ for level in range(len(HEAT)):
 layers = [(20 + level, colour, None, 0, 0) for level, colour in enumerate(HEAT)]
 layers += [(1, '#808080', None, 1, 1), (3, '#2a3f6f', '#9fb3ff', 0, 1), (5, '#ffffff', None, 0, 0)]
 render(heat, layers, congestion_png, die)
+
+# SPARES
+# With spares_png set, a picture of where the spare cells stand: each spare
+# drawn as a 12 um square about its place (a cell is 2 to 30 um wide, under
+# 4 um at this scale), diodes apart from the logic spares, the other cells
+# in grey.
+try:
+    spares_png
+except NameError:
+    spares_png = ''
+if spares_png:
+    spare = pya.Layout()
+    spare.dbu = 0.001
+    top = spare.create_cell('spares')
+    count = {'diode': 0, 'logic': 0}
+    for kind, coords, label in boxes:
+        if kind in ('die', 'core'):
+            top.shapes(spare.layer(1, 0)).insert(outline(coords))
+        elif kind == 'macro':
+            top.shapes(spare.layer(3, 0)).insert(um_box(coords))
+        elif kind == 'pad':
+            top.shapes(spare.layer(2, 0)).insert(um_box(coords))
+        elif kind == 'spare':
+            centre = um_box(coords).center()
+            diode = 'antenna' in label
+            count['diode' if diode else 'logic'] += 1
+            square = pya.DBox(centre.x - 6, centre.y - 6, centre.x + 6, centre.y + 6)
+            top.shapes(spare.layer(31 if diode else 30, 0)).insert(square)
+        else:
+            top.shapes(spare.layer(4, 0)).insert(um_box(coords))
+    legend_y = die.top - 90
+    for i, (index, name) in enumerate(((30, 'spare logic and flops (%d)' % count['logic']),
+                                       (31, 'spare diodes (%d)' % count['diode']))):
+        x = die.left + 60 + i * die.width() / 2
+        top.shapes(spare.layer(index, 0)).insert(pya.DBox(x, legend_y, x + 40, legend_y + 40))
+        top.shapes(spare.layer(5, 0)).insert(pya.DText(name, x + 60, legend_y))
+    layers = [(4, '#3a3a3a', None, 0, 0), (1, '#808080', None, 1, 1), (2, '#505050', '#707070', 0, 0),
+              (3, '#2a3f6f', '#9fb3ff', 0, 1), (30, '#ffdd33', None, 0, 0), (31, '#ff3333', None, 0, 0),
+              (5, '#ffffff', None, 0, 0)]
+    render(spare, layers, spares_png, die)
