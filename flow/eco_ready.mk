@@ -2,7 +2,7 @@ TIE_DB ?= $(BUILD)/4_place.odb
 SPARE_DB ?= $(BUILD)/8_final.odb
 ECO_READY := $(BUILD)/eco_ready
 
-.PHONY: eco-ready check-ties check-ties-bad floorplan-outline-bad scan-bypass-bad spares
+.PHONY: eco-ready check-ties check-ties-bad floorplan-outline-bad scan-bypass-bad spares area-by-class
 
 eco-ready: floorplan-outline-bad check-ties check-ties-bad scan-bypass-bad
 
@@ -70,3 +70,9 @@ scan-bypass-bad: $(BUILD)/4_place.odb
 # By type and place, or by distance from NEAR="x y" in um.
 spares: $(SPARE_DB)
 	DATABASE=$< $(OPENROAD) scripts/list_spares.tcl
+
+# Standard-cell count and area by class of the final database, for the run
+# record of RUN (not part of make signoff)
+area-by-class: $(BUILD)/8_final.odb
+	@mkdir -p runs/$(RUN)
+	DATABASE=$< REPORT=runs/$(RUN)/area_by_class.txt $(OPENROAD) -log $(LOGS)/area_by_class.log scripts/area_by_class.tcl
