@@ -1,4 +1,4 @@
-.PHONY: eco-metal eco-metal-cells eco-metal-bad eco-metal-rtl eco-metal-signoff
+.PHONY: eco-metal eco-metal-cells eco-metal-bad eco-metal-rtl eco-metal-signoff eco-metal-trial
 
 ECO_METAL := $(BUILD)/eco_metal
 ECO_METAL_IN ?= $(BUILD)/8_final.odb
@@ -71,3 +71,16 @@ eco-metal-rtl:
 
 eco-metal-signoff:
 	signoff run signoff/donegal_rsr_metal_trial.toml --out build/signoff/eco_metal
+
+# TRIAL OF ONE REVISION BIT
+# On a copy of the released final database in a checkout and build of its
+# own: list the spares and revision cells, write the change list that sets
+# metal revision bit 0 (scripts/revision_flip.py), apply it, synthesize the
+# RTL with the same change (ECO_RTL_PATCH), and run the trial configuration's
+# frozen check with its fault, equivalence, LVS and DRC.
+eco-metal-trial:
+	$(MAKE) eco-metal-cells
+	python3 scripts/revision_flip.py $(ECO_METAL)/cells.txt 0 > $(BUILD)/revision_bit0.eco
+	$(MAKE) eco-metal ECO_LIST=$(BUILD)/revision_bit0.eco
+	$(MAKE) eco-metal-rtl
+	signoff run signoff/donegal_rsr_metal_trial.toml --only frozen,faults,equiv,lvs,drc --out build/signoff/eco_metal
