@@ -104,8 +104,12 @@ namespace eval tie_check {
     }
 
     # RAILS
+    # The bond pads (LEF class COVER) that the finishing stage puts on each
+    # pad cell join the net of their pad, the supply pads' among them, by a
+    # pin of use SIGNAL, so they are left out (20 supply pads).
     set railed 0
     foreach inst [$block getInsts] {
+      if {[string match COVER* [[$inst getMaster] getType]]} { continue }
       foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} { continue }
         if {[[$iterm getNet] getSigType] in {POWER GROUND}} { incr railed }

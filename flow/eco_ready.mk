@@ -30,12 +30,13 @@ check-ties-bad: $(BUILD)/4_place.odb
 	  tests/cases/own/tie_overload.tcl
 	@if CHECK_DB=$(ECO_READY)/tie_overload.odb $(OPENROAD) flow/check_ties.tcl \
 	  > $(LOGS)/check_ties_fanout_bad.log 2>&1; then \
-	  echo "FAIL check_ties passed a tie with nine pins and a pin out of reach"; exit 1; fi
+	  echo "FAIL check_ties passed a tie with nine pins, a pin out of reach and a pin on a rail"; exit 1; fi
 	@grep -q 'serves 9 pins, over the limit of 8' $(LOGS)/check_ties_fanout_bad.log && \
-	  grep -q 'over the limit of 40 um' $(LOGS)/check_ties_fanout_bad.log || \
+	  grep -q 'over the limit of 40 um' $(LOGS)/check_ties_fanout_bad.log && \
+	  grep -q '1 signal pins on a supply net' $(LOGS)/check_ties_fanout_bad.log || \
 	  { echo "FAIL check_ties stopped for another reason, see $(LOGS)/check_ties_fanout_bad.log"; exit 1; }
 	@grep FAIL $(LOGS)/check_ties_bits_bad.log $(LOGS)/check_ties_fanout_bad.log
-	@echo "PASS check_ties fails on lost and moved revision bits and on an overloaded tie"
+	@echo "PASS check_ties fails on lost and moved revision bits, on an overloaded tie and on a tied pin on a rail"
 
 # HELD OUTLINE
 # The floorplan must stop when the die and core come out other than held.

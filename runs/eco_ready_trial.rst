@@ -139,3 +139,92 @@ ns before), but 1,111 leaves sit more than 0.5 ns ahead of it, the phase
 flop is 0.229 ns late, and setup misses by 0.71 ns at the slow corner.
 None of these is judged yet: the next step is the tree stage's levelling
 of the smp_clk leaves on this tree, then the ECO with the late-group step.
+
+ECO rounds of the flow of release 1.3
+-------------------------------------
+
+The same routed database then went through ``make eco`` with the ECO of
+c1207e7 (late scheduled groups hung higher, leaves of both clocks counted
+from the latest sink of either), 8 threads. Figures at the start of each
+round, func mode (``build/flow/logs/7_eco_N.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - latest sink, smp_clk / out_clk (ns)
+     - leaves to lift, smp_clk / out_clk
+     - phase flop (ns, target 3.780)
+     - setup slow / hold slow / hold fast (ns)
+     - cells added / resized / rewired
+     - nets rerouted
+   * - 1
+     - 3.206 / 3.095
+     - 1,111 / 25
+     - 4.009, hung higher, 3.764 in the session
+     - -0.715 / -0.117 / -0.024
+     - 1,688 / 9 / 3,147 (1 clock net split)
+     - 2,660
+   * - 2
+     - 3.176 / 3.097
+     - 164 / 0
+     - 3.823
+     - -0.010 / -0.302 / -0.123
+     - 240 / 0 / 213
+     - 421
+   * - 3
+     - 3.162 / 3.092
+     - 3 / 0
+     - 3.808
+     - +0.077 / +0.190 / +0.035
+     - 5 / 0 / 5
+     - 8
+   * - 4
+     - 3.162 / 3.092
+     - 0 / 0
+     - 3.808
+     - +0.077 / +0.189 / +0.052
+     - none
+     - none, the round stood
+
+The clock report on the ECO's database (``scripts/clock_report.sh``, not
+the finished layout) met every limit at the three corners in both modes.
+Slow corner, func: smp_clk 2.663 to 3.162 ns (skew 0.499 ns), out_clk
+2.712 to 3.092 ns (0.380 ns), both together 0.499 ns; groups within 120 ps
+of their targets (banks), phase +28 ps, largest offset 1.689 ns (divider);
+recorder window 1.263 and 0.577 ns. Fast corner: skew 0.302 ns together,
+phase -75 ps, every group within 75 ps. The latest sink is 338 ps under
+the 3.5 ns limit, against 87 ps in release 1.2.
+
+Round 1 lifted 1,111 smp_clk leaves, against 93 in release 1.2: the bulk
+of the sinks sat at 2.4 to 2.9 ns and a tail of about 30 at 3.1 to 3.2 ns,
+and every leaf more than 0.5 ns ahead of the latest sink is lifted. The
+tail is two groups:
+
+- five registers south of the record buffer (``u_state_b.wdata`` and
+  ``theta[11]``, on the gated clock of the tracker's update words) behind
+  ``macro_feed22`` at the buffer's west end, at 3.206 ns against 2.773 ns
+  at global route. The feed's input net, from a branch buffer north of the
+  macro at (1,483, 1,293) um to the feed at (1,271, 1,187) um, was routed
+  east around the macro's east end and back west across it on Metal5:
+  1,517 um of wire for a bounding box of 318 um. ``macro_feed21`` beside it
+  took 1,450 um for 263 um. Both would reach the feed from the north
+  through the 40 um gap between the record buffer's west end and the state
+  bank B above it; the two other feeds at that end whose drivers sit north
+  of it (``macro_feed19`` and ``macro_feed20``) were routed at their
+  bounding box. Why the router left the gap for these two was not found.
+- the four leaves south of the record buffer that the hang of 8b087b0
+  moved onto a tree buffer on their own side, at 3.11 ns against 2.85 ns at
+  global route; their path still passes ``macro_feed15`` at the macro's
+  east end.
+
+A trial tree stage that does not place a feed at a macro end reached only
+through a gap of under 60 um between two macros (it found four such gaps,
+and turned nine feeds to the other end of the macro) was routed from the
+same placement on 4 threads. Its first ECO round read the latest smp_clk
+sink at 3.197 ns with 1,003 leaves to lift, the phase flop at 4.050 ns and
+-1.175 ns of setup at the slow corner, against 3.206 ns, 1,111 leaves,
+4.009 ns and -0.715 ns without it. It does not remove the tail, and it was
+not taken; the run was stopped after that reading. The release 1.3 flow
+keeps the tree stage of 8b087b0 and leaves the tail to the ECO's leaf
+lift.

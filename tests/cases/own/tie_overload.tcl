@@ -8,7 +8,8 @@ proc loads {tie} {
 }
 
 # A shared tie with eight pins takes a ninth from its nearest neighbour,
-# and a tie over 200 um away takes another pin of that neighbour.
+# a tie over 200 um away takes another pin of that neighbour, and a third
+# pin of that neighbour goes onto the ground rail.
 set full NULL
 set ties {}
 foreach inst [$block getInsts] {
@@ -34,5 +35,10 @@ foreach tie [list $full $distant] {
   $moved connect [[lindex [loads $tie] 0] getNet]
   puts "tie_overload: [$tie getName] takes [[$moved getInst] getName] from [$donor getName]"
 }
+
+set railed [lindex [loads $donor] 0]
+$railed disconnect
+$railed connect [$block findNet VSS]
+puts "tie_overload: [[$railed getInst] getName] leaves [$donor getName] for VSS"
 
 write_db $::env(CASE_OUT)
