@@ -224,6 +224,40 @@ foreach corner {slow fast} {
     if {$hold < 0.0} { incr hold_failed }
   }
 }
+# A REPAIR THAT MADE SETUP WORSE
+# In the second record run of release 1.3 the input met setup (+0.030 ns at
+# the slow corner on the ECO's wires) and the repair made it miss: a buffer
+# behind an sg13g2_nor2_1 at 1.11 ns of slew, which kept its seven other
+# loads, added 0.41 ns to the path into amplitude_sum[159], which read
+# -0.072 ns. When the repaired database misses setup, the input is checked on
+# its own wires at both corners in both modes. If it meets setup and hold at
+# every one, it stands as the stage's result and the repair is dropped.
+if {$pass eq "setup" && $setup_failed > 0} {
+  set jobs {}
+  foreach corner {slow fast} {
+    foreach mode {func shift} {
+      lappend jobs "CORNER=$corner MODE=$mode HOLD_MARGIN=0.0 DATABASE=$input SPEF=$work/before_$corner.spef\
+ ENDPOINTS=$work/hold_before_${mode}_$corner.txt openroad -exit -no_init $flow/hold_check.tcl > $work/check_before_${mode}_$corner.log 2>&1 &"
+    }
+  }
+  exec sh -c "[join $jobs "\n"]\nwait"
+  set input_failed 0
+  foreach corner {slow fast} {
+    foreach mode {func shift} {
+      set log $work/check_before_${mode}_$corner.log
+      if {[catch {exec grep {^Hold check} $log} line]} { error "Setup ECO: check of the input $mode $corner did not finish, see $log" }
+      puts "Setup ECO: input: $line"
+      if {![regexp {worst hold (\S+) ns, worst setup (\S+) ns} $line all hold setup]} { error "Setup ECO: unread line in $log" }
+      if {$setup < 0.0 || $hold < 0.0} { incr input_failed }
+    }
+  }
+  if {$input_failed == 0} {
+    puts "Setup ECO: the repair missed setup where its input met it, so the input stands and the repair is dropped"
+    file copy -force $input $build/7_setup.odb
+    puts "Setup ECO: setup and hold met at both corners in both modes on the input's wires"
+    exit
+  }
+}
 if {$pass eq "setup" && $setup_failed == 0 && $hold_failed > 0} {
   puts "Setup ECO: $hold_failed corner and mode checks miss hold with setup met, a hold pass follows"
   file mkdir $build/logs
