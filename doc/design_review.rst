@@ -239,8 +239,9 @@ updated as runs land.
        the netlists (``equiv``). The tie check fails a tie net that mixes
        SRAM, spare and other loads.
      - ``make signoff`` of release 1.3; ``make check-ties-bad``
-     - open: release 1.3 not built; the tie check and its bad cases ran on
-       a trial placement
+     - run and passed: closure run 8 (``runs/final8``), ``gatesim`` 24 of
+       24 and ``equiv`` 6 of 6 on release 1.3; the tie check's bad cases
+       fail as they should
    * - T2
      - The metal-only trial flips one revision bit, which uses no spare, cuts
        no shared tie net and touches no timed path. The first real fix would
@@ -260,7 +261,8 @@ updated as runs land.
        master. Sign-off's ``frozen`` check judges the layers with a
        ``[[fault]]`` that moves one cell.
      - ``frozen`` with its fault in the trial configuration
-     - open: trial on the release 1.2 layout only
+     - run and passed on a copy of the release 1.3 database
+       (``runs/final8``): ``frozen`` 4 of 4, and its fault fails it
    * - T4
      - Spares left out of checks by name stay left out once a fix has used
        them, so a used spare flop escapes the clock report and the scan
@@ -295,7 +297,8 @@ updated as runs land.
      - Accepted: a fix that changes the revision touches Metal1 and Via1.
        The pair is placed side by side so the swap is one short route.
      - the trial's ``frozen`` run
-     - open
+     - run: the trial's swap of revision bit 0 on the release 1.3 database
+       passes ``frozen`` (``runs/final8``)
    * - T8
      - Every revision bit reads 0 at release 1.3, so a bit with no driver
        or folded to a constant also reads 0 in the bench.
@@ -304,8 +307,9 @@ updated as runs land.
        its pair. The trial flips a bit and checks equivalence against an
        RTL with the same change.
      - ``make check-ties-bad`` (bit moved); the trial's equivalence run
-     - partly run: the bad case fails as it should; the trial on release
-       1.3 is open
+     - run: the bad case fails as it should, and the trial's equivalence
+       against the RTL with bit 0 set passes on the release 1.3 database
+       (``runs/final8``)
    * - T9
      - Cutting a spare input from its tie exposes its gate to antenna
        charge on the new route.
@@ -327,8 +331,13 @@ updated as runs land.
      - low
      - Ties fell from 43,633 to 12,875 um2 and spares take 17,919 um2
        (1.99%) in a trial placement, at 57.6% utilization against 58.1%.
-     - trial placement on the release 1.2 flow
-     - run (trial placement, not released)
+       In the final layout of release 1.3: ties 12,817 um2 (1,766 cells),
+       spares 17,919 um2 (1.72% of the standard-cell area), standard cells
+       1,042,576 um2 against 1,040,660 um2 in release 1.2, 57.6% placed
+       and 61.3% final utilization.
+     - trial placement on the release 1.2 flow; closure run 8
+       (``runs/final8/area_by_class.txt``)
+     - run
    * - T12
      - A read of the new register at an aliased address, or a bench that
        holds the expected revision as a literal, can pass for the wrong

@@ -240,6 +240,83 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - 60,460 and 3,002 diodes
      - ``final7/record.rst``
+   * - release 1.3 netlist, first routed trial
+     - 95d5150 and the tree fix of 3c50379 (RTL of d3c9a84)
+     - ECO round 1 read, then stopped
+     - -0.790 (ECO check)
+     - not read
+     - -0.082 (ECO check)
+     - 0
+     - routing clean
+     - 3.86
+     - not counted
+     - ``eco_ready_trial.rst``
+   * - release 1.3 trial, loads across a macro hung on their own side
+     - 8b087b0, ECO of c1207e7
+     - ECO rounds (4, the last stood), clock report on the ECO's database
+     - +0.077 (ECO check)
+     - 0
+     - +0.052 (ECO check, fast)
+     - 0
+     - routing clean
+     - 3.86
+     - not counted
+     - ``eco_ready_trial.rst``
+   * - release 1.3 trial, no feed through a gap between macros
+     - tree stage of 8b087b0 with the gap rule (not kept)
+     - ECO round 1 read, then stopped
+     - -1.175 (ECO check)
+     - not read
+     - -0.171 (ECO check)
+     - 0
+     - routing clean
+     - 3.86
+     - not counted
+     - ``eco_ready_trial.rst``
+   * - closure run 8, first record run
+     - 133e68c (RTL of d3c9a84)
+     - finishing stage, stopped by the tie check (bond pads on supply nets)
+     - +0.152 (setup ECO check)
+     - 0
+     - +0.053 (setup ECO check)
+     - 0
+     - routing clean
+     - 3.86
+     - not counted
+     - ``final8/record.rst``
+   * - closure run 8, copy of the first run's build with 238e2af
+     - 238e2af
+     - GDS, own checks, ``signoff run`` without ``--record`` (29 passed, ``record`` compared with release 1.2)
+     - +0.376 at sign-off
+     - 0
+     - +0.065 at sign-off
+     - 0
+     - DRC (with the extra rules) and LVS pass
+     - 3.86
+     - not counted
+     - ``final8/record.rst``
+   * - closure run 8 from a fresh checkout, record run
+     - 45313f7 (RTL of d3c9a84)
+     - GDS, full ``signoff run --record`` (SIGNOFF PASS), every own check passes
+     - +0.191 at sign-off (all modes and corners)
+     - 0
+     - +0.045 at sign-off
+     - 0
+     - DRC (with the extra rules) and LVS pass
+     - 3.86
+     - 58,284 and 3,222 diodes (218 of them spares)
+     - ``final8/record.rst``
+   * - metal-only trial on a copy of the release 1.3 database
+     - 45313f7
+     - revision bit 0 set, ``signoff run --only frozen,faults,equiv,lvs,drc`` of the trial configuration
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - DRC (with the extra rules) and LVS pass
+     - 3.86
+     - 58,284
+     - ``final8/record.rst``
 
 The rec_clk figures are the nine DDR recorder outputs, which cannot be judged
 before the clock tree: with ideal clocks the forwarded clock has no latency,

@@ -9,118 +9,133 @@ third-order PLLs, records four chosen channels into ring buffers, and streams
 frames and tone records to the recorder over a DDR byte bus. It is
 programmed over SPI.
 
-![Final layout](runs/final7/layout.png)
+![Final layout](runs/final8/layout.png)
 
-The picture is the routed chip of closure run 7 (run record
-`runs/final7/record.rst`, flow of commit 06eb550): pad ring, the four ring
+The picture is the routed chip of closure run 8, release 1.3 (run record
+`runs/final8/record.rst`, flow of commit 45313f7): pad ring, the four ring
 buffers in the east, the record buffer between them, the state and
 predicts banks upright beside the tracker, the channelizer in the west.
-Registers are coloured by unit.
+Registers are coloured by unit. `runs/final8/spares.png` shows where the
+spare cells stand.
 
 ## State
 
-The design is **signed off**: closure run 7 ends in SIGNOFF PASS for
-`donegal_rsr`, both modes, three corners, and passes every own check.
-Its release run (`signoff run --release` on commit c6d17a4, which records
-it, in the same build) also ends in SIGNOFF PASS (30 passed, record 20 of
-20). This layout is named **release 1.2** (commit c6d17a4).
+The design is **signed off**: closure run 8 ends in SIGNOFF PASS for
+`donegal_rsr`, both modes, three corners, and passes every own check. Its
+release run (`signoff run --release` on the commit that records the run,
+in the same build) is still to come; when it passes, that commit is named
+release 1.3. **Release 1.2** (commit c6d17a4, `runs/final7`) is the
+release before it; release 1.1 (e6e0a05) and 1.0 (bd28c49) came earlier.
 
-- **Closure run 7** (flow of commit 06eb550, `runs/final7`): the frozen RTL
-  of 6030c18, from a fresh checkout with an empty build folder, `make
-  signoff RUN=final7 SIGNOFF_FLAGS=--record` on 8 threads. Every own check
-  passes, the clock report at three corners in both modes among them.
-  `signoff run --record` passes every check, DRC (with the kit's extra
-  rules) and LVS among them, and `constrained` 19 of 19: `SIGNOFF PASS
-  donegal_rsr: 29 passed; not applicable: frozen, rebuilt, levels, faults,
-  record`. Its figures are in `runs/signoff.csv`. Commits after 06eb550 up
-  to the one that records the run change only the README, run records and
+Release 1.3 readies the chip for fixes in metal and vias alone, at the
+outline, units, memories, clocks and pads of release 1.2:
+
+- **Revision register.** REVISION at SPI word 0x0007, read-only: the base
+  revision of the RTL (0x01) in bits 15:8 and four metal revision bits in
+  bits 3:0, each driven by one cell of a tie-high and tie-low pair
+  (`rtl/rsr_metal_bit.sv`), so that moving the bit's wire to the other
+  cell changes metal and vias only. It is the one RTL change after the
+  freeze at 6030c18 (d3c9a84; reason in `runs/revision_register.rst`).
+- **Spare cells.** 1,697 spares, 17,919 um2 (2% of the standard-cell area at placement, 1.72% of the final layout's): 87 clusters of inverters,
+  buffers, NAND2, NOR2, AOI, OAI, MUX2, XOR2, a flop with reset and two
+  diodes, spread by logic density, and 44 diodes beside the SRAM outputs.
+  They are inserted after the scan stitch, dont-touch through every stage,
+  left out of the scan chains, the scan checks and the clock report by
+  name, and listed free by type and place by `make spares`.
+- **Shared tie cells.** Each tie serves up to eight pins within 30 um (40
+  um checked): 1,766 tie cells serve 8,274 pins (the 6,012 functional tied
+  pins, spare inputs and the revision pairs), against 6,012 ties in release
+  1.2. `flow/check_ties.tcl` checks the ties, the spares and the revision
+  pairs after every stage.
+- **Held outline.** The floorplan holds release 1.2's die and core and
+  fails if they move.
+- **Metal-only ECO stage.** `flow/eco_metal.tcl` applies a change list to
+  the routed final database, routes only the touched nets and fails if any
+  cell changed. Its trial on a copy of the release 1.3 database, revision
+  bit 0 set, passes sign-off's `frozen` check (base layers, placement,
+  outline and pins kept), its fault (one moved cell must fail `frozen`),
+  equivalence against the RTL with the same change, LVS and DRC with the
+  kit's extra rules (`runs/final8/record.rst`). That copy is not released.
+
+- **Closure run 8** (flow of commit 45313f7, `runs/final8`): the RTL of
+  release 1.3 from a fresh checkout of 238e2af with an empty build folder,
+  `make signoff RUN=final8 SIGNOFF_FLAGS=--record` on 8 threads. It stopped
+  in the setup ECO stage, whose repair took the slow corner from +0.030 to
+  -0.072 ns; 45313f7 lets the stage keep its input when the repair makes
+  setup worse and the input meets setup and hold everywhere. The same
+  command then went on in the same checkout and build: the stages before
+  the setup ECO stage were not run again, since their inputs were the same
+  by content. Every own check passes; `signoff run --record` passes every
+  check, DRC (with the kit's extra rules) and LVS among them: `SIGNOFF PASS donegal_rsr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
+  Its figures are in `runs/signoff.csv`. Commits after 45313f7 up to the
+  one that records the run change only the README, run records and
   documents.
-- **Closure run 6** (commit 45bc5e1, `runs/final6`) passed `signoff run`
-  but missed two limits of the own clock report at the slow corner (smp_clk
-  and out_clk together 0.649 ns against 0.6 ns, phase flop 0.181 ns late
-  against 0.150 ns); 06eb550 is its fix in the ECO.
-- **Release 1.1** (commit e6e0a05, `runs/final5`) and **release 1.0**
-  (commit bd28c49, `runs/final3`) came before; each left the sck copy of
-  the chip select unbounded under the former 10 ns limit.
+- An earlier record run of 133e68c stopped in the finishing stage, where
+  the tie check counted the bond pads of the 20 supply pads as signal pins
+  on a supply net; 238e2af leaves them out (`runs/final8/record.rst`).
 
 ## Targets and results
 
-Figures are from closure run 7 (`runs/final7`, flow of 06eb550): sign-off
+Figures are from closure run 8 (`runs/final8`, flow of 45313f7): sign-off
 figures from its `signoff run --record` (`runs/signoff.csv`), the others
-from its own checks. The margin is the distance to the limit.
+from its own checks. The margin is the distance to the limit. Release 1.2's
+figure is given where release 1.3 moved it.
 
 | Target (specification) | Limit | Measured | Margin | Run, commit |
 |---|---|---|---|---|
-| Throughput, sustained workload | 1000 samples per kcycle | 1000 | met | `runs/final7` bench, 06eb550 |
-| Lost samples with the recorder ready | 0 | 0 | met | `runs/final7` bench, 06eb550 |
-| Setup, both modes, three corners | >= 0 | +0.324 ns (worst: tracker queue index into the predicts bank, slow), `slack` 36 of 36 | 0.324 ns | `runs/final7`, 06eb550 |
-| Hold, both modes, three corners | >= 0 | +0.053 ns (shift, fast, into the SPI request synchronizer) | 0.053 ns | `runs/final7`, 06eb550 |
-| Chip select into the smp_clk synchronizers | bounded, 20 ns from sck | `constrained` 19 of 19 | met | `runs/final7`, 06eb550 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met, `electrical` 19 of 19 | met | `runs/final7`, 06eb550 |
-| Clock-pin slew at typical | <= 150 ps | met (`clocks` 13 of 13) | met | `runs/final7`, 06eb550 |
-| Insertion delay, unscheduled sinks | <= 3.5 ns | 3.413 ns slow (smp_clk; out_clk 3.201 ns), 2.161 ns typical, 1.466 ns fast | 87 ps (slow) | `runs/final7` clock report, 06eb550 |
-| Skew per domain | <= 0.6 ns | smp_clk 0.500, 0.336, 0.266 ns; out_clk 0.290, 0.186, 0.145 ns (slow, typical, fast); sck 0.014 ns | 100 ps (smp_clk, slow) | `runs/final7` clock report, 06eb550 |
-| Skew of smp_clk and out_clk together | <= 0.6 ns | 0.501, 0.336, 0.266 ns | 99 ps (slow) | `runs/final7` clock report, 06eb550 |
-| Scheduled groups | within 150 ps of target, offset <= 2.0 ns | within 95 ps at slow (banks), 108 ps at fast (phase); largest offset 1.939 ns (capture, slow) | 42 ps (phase, fast); 61 ps (offset) | `runs/final7` clock report, 06eb550 |
-| Recorder window at the pins (setup, hold) | >= 0 | 1.007 and 0.861 ns slow, 0.547 and 1.655 ns typical, 0.339 and 2.149 ns fast | 0.339 ns | `runs/final7` clock report, 06eb550 |
-| Hold buffers | < 8% of standard-cell area | 1.73% (1,122 cells) | 6.27 points | `runs/final7/hold_buffers.txt`, 06eb550 |
-| Static IR drop per rail | <= 3% | VDD 0.32% (3.8 mV), VSS 0.22% (2.6 mV), fed at the pad ring | 2.68 points | `runs/final7`, 06eb550 |
-| Power, sustained workload | none | 96.2 mW | none | `runs/final7`, 06eb550 |
-| DRC, LVS | clean | DRC passes (main deck, the kit's extra rules and density; 852 markers inside the pad cells, where a bond pad meets its I/O cell, are not counted by the tool); LVS passes | met | `runs/final7`, 06eb550 |
-| Die outline | <= 7,470,000 um2 | 7,463,300 um2 (3,084 x 2,420 um) | 6,700 um2 | `runs/final7`, 06eb550 |
-| Utilization | 56% at RTL freeze | 58.2% placed, 61.2% final with tree and hold buffers | none | `runs/final7`, 06eb550 |
-| Standard cells | about 32,000 planned, 64,000 ceiling | 60,460 in the final layout (6,012 of them tie cells), 3,002 antenna diodes | 3,540 to the ceiling | `runs/final7`, 06eb550 |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20, 2 survivors listed below | 3 and 5 | `runs/final7`, 06eb550 |
-| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 items | met | `runs/final7`, 06eb550 |
-| Line and branch coverage | 90% | 100% and 100%, three written exclusions | 10 points | `runs/final7`, 06eb550 |
+| Throughput, sustained workload | 1000 samples per kcycle | 1000 | met | `runs/final8` bench, 45313f7 |
+| Lost samples with the recorder ready | 0 | 0 | met | `runs/final8` bench, 45313f7 |
+| Setup, both modes, three corners | >= 0 | +0.191 ns (worst: `ch_valid` into the clock-gate enable of queue entry 6, slow), `slack` 36 of 36 | 0.191 ns | `runs/final8`, 45313f7 |
+| Hold, both modes, three corners | >= 0 | +0.045 ns (fast, a queue write address into ring buffer 2) | 0.045 ns | `runs/final8`, 45313f7 |
+| Chip select into the smp_clk synchronizers | bounded, 20 ns from sck | `constrained` 19 of 19 | met | `runs/final8`, 45313f7 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, `electrical` 19 of 19 | met | `runs/final8`, 45313f7 |
+| Clock-pin slew at typical | <= 150 ps | met (`clocks` 13 of 13) | met | `runs/final8`, 45313f7 |
+| Insertion delay, unscheduled sinks | <= 3.5 ns | 3.240 ns slow (smp_clk; out_clk 3.127 ns), 2.090 ns typical, 1.428 ns fast | 260 ps (slow; 87 ps in release 1.2) | `runs/final8` clock report, 45313f7 |
+| Skew per domain | <= 0.6 ns | smp_clk 0.511, 0.355, 0.278 ns; out_clk 0.376, 0.288, 0.231 ns (slow, typical, fast); sck 0.014 ns | 89 ps (smp_clk, slow) | `runs/final8` clock report, 45313f7 |
+| Skew of smp_clk and out_clk together | <= 0.6 ns | 0.511, 0.355, 0.279 ns | 89 ps (slow) | `runs/final8` clock report, 45313f7 |
+| Scheduled groups | within 150 ps of target, offset <= 2.0 ns | within 115 ps at slow (banks), 66 ps at fast (banks; phase 49 ps early, 108 ps in release 1.2); largest offset 1.691 ns (capture, slow) | 35 ps (banks, slow); 309 ps (offset) | `runs/final8` clock report, 45313f7 |
+| Recorder window at the pins (setup, hold) | >= 0 | 1.298 and 0.536 ns slow, 0.724 and 1.456 ns typical, 0.451 and 2.023 ns fast | 0.451 ns | `runs/final8` clock report, 45313f7 |
+| Hold buffers | < 8% of standard-cell area | 1.59% (1,039 cells) | 6.41 points | `runs/final8/hold_buffers.txt`, 45313f7 |
+| Static IR drop per rail | <= 3% | VDD 0.36% (4.3 mV), VSS 0.16% (2.0 mV), fed at the pad ring | 2.64 points | `runs/final8`, 45313f7 |
+| Power, sustained workload | none | 98.7 mW (96.2 mW in release 1.2) | none | `runs/final8`, 45313f7 |
+| DRC, LVS | clean | DRC passes (main deck, the kit's extra rules and density; 852 markers inside the pad cells, where a bond pad meets its I/O cell, are not counted by the tool); LVS passes | met | `runs/final8`, 45313f7 |
+| Die outline | <= 7,470,000 um2 | 7,463,300 um2 (3,084 x 2,420 um), held at release 1.2's | 6,700 um2 | `runs/final8`, 45313f7 |
+| Utilization | 56% at RTL freeze | 57.6% placed (58.2% in release 1.2), 61.3% final with tree, hold buffers and spares | none | `runs/final8`, 45313f7 |
+| Standard cells | about 32,000 planned, 64,000 ceiling | 58,284 in the final layout (1,766 of them tie cells and 1,479 spare logic cells), 3,004 antenna diodes and 218 spare diodes; 60,460 in release 1.2 | 5,716 to the ceiling | `runs/final8/area_by_class.txt`, 45313f7 |
+| Spare cells | about 2% of the standard-cell area | 1,697 cells (1,479 logic and flops, 218 diodes), 17,919 um2: 2% of the standard cells at placement, 1.72% in the final layout | none | `runs/final8/area_by_class.txt`, 45313f7 |
+| Tie cells | shared, at most 8 pins within 40 um each | 1,766 tie cells (12,817 um2), largest fanout 8, farthest pin 34.8 um; 6,012 ties of 43,633 um2 in release 1.2 | met | `runs/final8`, 45313f7 |
+| Metal-only trial | `frozen`, its fault, equivalence, LVS, DRC | revision bit 0 set on a copy of the release 1.3 database: `frozen` 4 of 4, `faults` 1 of 1, `equiv` 6 of 6, LVS 26 of 26, DRC 3 of 3 | met | `runs/final8/record.rst`, 45313f7 |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20, 2 survivors listed below | 3 and 5 | `runs/final8`, 45313f7 |
+| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 items | met | `runs/final8`, 45313f7 |
+| Line and branch coverage | 90% | 100% and 100%, three written exclusions | 10 points | `runs/final8`, 45313f7 |
 
 The standard cells are counted on the final database: every instance that
-is not a macro, a pad-ring cell, a filler or an antenna diode.
+is not a macro, a pad-ring cell, a filler or an antenna diode; the spare
+logic cells count, the spare diodes do not.
 
 ## Status
 
 Closed:
-- Specification, interface, design notes, the skew schedule, the integration notes and the review table (`doc/`). RTL freeze is declared at commit 6030c18, and the RTL is unchanged since.
+- Specification, interface, design notes, the skew schedule, the integration notes and the review table (`doc/`), with the register map, the spare-cell plan, the tie-cell plan and the metal-only ECO procedure of release 1.3. RTL freeze is declared at commit 6030c18; the one change since is the revision register (d3c9a84), whose reason is in `runs/revision_register.rst`.
 - Full-size RTL of every unit, with bit-exact Python models (`model/`) and unit benches (`tests/unit/`).
-- Top-level testbench: twelve runs pass on the RTL, and on the synthesized and final netlists, including the reset sweeps across the SPI handshake (now through the data bits of a read) and the ring commit.
-- Synthesis, scan (four chains of 2,096 to 2,106 flops), pad ring, floorplan, power grid, placement, the clock tree with the skew schedule, routing, the ECO rounds, the setup ECO stage, fill, seal ring, bond pads and GDS, all by `make`.
-- The chip select: its sck copy is bounded into the three `smp_clk` synchronizer pins at 20 ns from the sck edge (`flow/constraints/func.sdc`), and `signoff run` times it (`constrained` 19 of 19 in closure runs 6 and 7). `signoff/pending` holds no row. The own chip-select check and its bad case, which stood in while the former limit left the paths unbounded, are gone.
-- The ECO rounds see every change that a round made to the netlist (added, removed and resized cells, pins moved to other nets, split clock nets) and stand only on a round that changed nothing; `make signoff` refuses to start without a new `RUN`.
-- Own checks, each seen to fail on a bad input and all run by `make signoff`: floorplan and scan targets, four-state reset simulation, the queue proof, scan shift through every chain of the final netlist, clock report at three corners (insertion, skew, schedule, offsets, recorder window), hold-buffer budget with the core utilization, TopMetal2 spacing, and the closing check of the setup ECO stage (`make eco-setup-bad`, which builds its own setup miss). All pass in closure run 7; in closure run 6 all passed but the clock report at the slow corner.
+- Top-level testbench: twelve runs pass on the RTL, and on the synthesized and final netlists, including the reset sweeps across the SPI handshake (through the data bits of a read) and the ring commit, and REVISION read after every reset, written and read back unchanged.
+- Synthesis, scan (four chains of 2,096 to 2,106 flops), pad ring, floorplan on the held outline, power grid, placement with shared ties and spare cells, the clock tree with the skew schedule, routing, the ECO rounds, the setup ECO stage, fill, seal ring, bond pads and GDS, all by `make`.
+- The chip select: its sck copy is bounded into the three `smp_clk` synchronizer pins at 20 ns from the sck edge (`flow/constraints/func.sdc`), and `signoff run` times it (`constrained` 19 of 19 in closure runs 6, 7 and 8). `signoff/pending` holds no row.
+- The ECO rounds see every change that a round made to the netlist and stand only on a round that changed nothing; a round reroutes only the nets of pins that moved. `make signoff` refuses to start without a new `RUN`.
+- Own checks, each seen to fail on a bad input and all run by `make signoff`: floorplan and scan targets (spares left out by name and counted), the held outline, the tie, spare and revision-pair check after every stage (lost and moved revision bits, an overloaded tie, a pin out of reach and a tied pin on a rail must fail it), four-state reset simulation, the queue proof, scan shift through every chain of the final netlist, clock report at three corners, hold-buffer budget with the core utilization, TopMetal2 spacing, and the closing check of the setup ECO stage. All pass in closure run 8.
+- Metal-only ECO stage with its bad cases (`make eco-metal-bad`: a list that would move or add a cell, and an input whose cells moved, stop it) and its trial (`make eco-metal-trial`) on a copy of the release 1.3 database.
 - Hand-off views: `make views` writes the netlist, GDS, abstract LEF, SPEF and a Liberty model at each corner, and the SDC of each mode, and checks that the views time as the database does.
-- CI (`.ci/run`, `make ci`) runs in about 7 to 8 minutes: 8 min 3 s for `.ci/run` on commit 784a2ca with an empty HOME and build folder on 4 threads, beside an 8-thread flow run (6 min 29 s on 94b4712 alone).
+- CI (`.ci/run`, `make ci`) runs in about 10 minutes: 9 min 21 s for `.ci/run` on commit 45313f7 with an empty HOME and build folder on 4 threads, beside the sign-off run of closure run 8.
 
 Open:
-- At the slow corner the latest unscheduled sink is 87 ps under the
-  insertion limit (smp_clk, 3.413 ns), and the phase flop sits 108 ps
-  early at the fast corner against 150 ps: the slow and fast targets of
-  the phase group cannot both be met closely by delay alone.
-- An ECO round on release 1.2 rerouted every net of a rewired cell, and
-  every net its pins were on before: round 2 of closure run 6 rerouted 1,443
-  nets for six new cells, and round 4 of closure run 7 383 nets for two. It
-  cost router time, not timing. On this branch a round touches only the
-  nets of the pins that moved.
-- The cell count is 1.9 times the planned 32,000, mostly in the tracker,
-  whose per-tone state follows from the accumulator widths that the
-  Doppler rates require, and in the tie cells that scan flops without a
-  reset need (6,012, one per tied pin).
+- The release 1.3 record is one flow from an empty build, but not one uninterrupted `make signoff` of the final commit: it stopped in the setup ECO stage and went on in the same build after the stage's fix (45313f7), with the stages before it not run again. A `make signoff` of the final commit from an empty build has not been run.
+- A stage whose script copies its input database keeps the input's date, so the setup ECO stage, which kept its input in closure run 8, ran again (with the same result) in each of the four sub-makes of `make signoff`, about 7 minutes each. The stamps compare content, but make compares the database's date with its stamp's. Fix: give the copied database the current date; not made, since it changes the stage's script after the record run.
+- The clock tree of release 1.3 needs 1,030 leaf lifts in the first ECO round (93 in release 1.2). After routing the sinks sit at 2.4 to 2.9 ns with a tail of about 30 at 3.1 to 3.2 ns. The tail is behind two feeds at the west end of the record buffer whose input wires the router took around the macro's east end and back across it (1,450 and 1,517 um for 263 and 318 um of bounding box; the cause in the router was not found), and behind four leaves south of the record buffer. A tree stage that does not place a feed where a gap under 60 um between two macros is the only way in did not remove the tail (`runs/eco_ready_trial.rst`).
+- The setup ECO stage buffers a weak driver for its critical loads only. Behind an `sg13g2_nor2_1` that kept seven other loads, the buffer made the path 0.10 ns worse; the stage now keeps its input in that case, so the final database has +0.030 ns of setup at the slow corner on the ECO's extraction (+0.191 ns at sign-off).
+- Review findings still open (`doc/design_review.rst`): a second metal-only trial that uses spare gates, a spare flop on `smp_clk` and a spare diode, with timing, the clock report and the bench (T2); a bad case in which a used spare escapes the checks by its name (T4); antenna repair of a fix with spare diodes or by layer (T9; the stage stops on an antenna violation and the list must name a diode); the spare mix has no delay cells or clock gates (T10).
+- The cell count is 1.9 times the planned 32,000, mostly in the tracker, whose per-tone state follows from the accumulator widths that the Doppler rates require.
 - Two mutant survivors remain. Bit 27 of the frame time stuck at 0 (11, `rsr_pfb`) shows only after 2^27 samples without a marker, 1.34 s at 100 MHz, which would take over 20 minutes of simulation. The specification says what the time does without markers, but nothing presets the counter, so no bench run gets there. The write enable of queue entry 0 stuck at 1 (95, `rsr_tracker_queue`) overwrites only a free entry, or the head on the edge that pops it. `tests/formal/queue_overwrite` proves on the tracker by k-induction (sby, smtbmc with z3) that an entry written without an accepted push is never read while it holds a sample, and the proof fails on a tracker that lets a full queue wait (`make formal-queue`). Sign-off still counts 95 as a survivor.
 - The static drop treats the pad ring's rails as ideal: the pads are black boxes to the analysis, so the sources are the 38 VDD and 41 VSS straps that reach the pad ring (`scripts/supply_feeds.tcl`).
-- `tests/unit/infra/lint.sh` failed on release 1.2: Verilator reports
-  SYNCASYNCNET on the two reset nets that the assertions' `disable iff`
-  reads. This branch waives the warning with its reason and runs the lint
-  in `make unit`.
-
-Release 1.3 (branch `eco-ready`, not merged, not signed off): a revision
-register with four metal-programmable bits, spare cells (1,697, 1.99% of
-the standard-cell area), shared tie cells (1,766 serving 8,274 pins), a
-held outline and a metal-only ECO stage with its sign-off configuration.
-Its flow routes clean. Its first trial read the latest smp_clk sink at
-3.773 ns in the first ECO round, from a branch fed around the record
-buffer macro; with loads across a macro hung on a tree buffer on their own
-side, that figure is 3.206 ns, but 1,111 early leaves, a late phase flop
-and -0.71 ns of setup at the slow corner remain open
-(`runs/eco_ready_trial.rst` on that branch).
 
 ## Building
 
@@ -137,6 +152,10 @@ Python 3 with numpy, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make back-checks` | clock report, hold-buffer report, TopMetal2 spacing, each with its bad case |
 | `make formal-queue` | the queue proof and its bad case |
 | `make handoff-docs RUN=name` | the as-built skew schedule and pad ring tables in `doc/` and the hold-buffer report in `runs/name/` |
+| `make spares` | the free spare cells of the final database by type and place (`NEAR="x y"` sorts them by distance from a point) |
+| `make eco-metal ECO_LIST=file` | the metal-only ECO stage: a change list applied to the final database, only touched nets routed, new database and GDS in `build/flow/eco_metal/` (`make eco-metal-cells` lists the spares and revision cells to write a list from; `make eco-metal-bad` runs its bad cases) |
+| `make eco-metal-trial` | on a copy of a released final database in a build of its own: revision bit 0 set by the stage, the RTL with the same change synthesized, and the trial configuration's `frozen` (with its fault), equivalence, LVS and DRC |
+| `make pictures-final RUN=name`, `make area-by-class RUN=name` | the layout and spare-cell pictures and the standard cells by class of the final database, into `runs/name/` |
 | `make signoff RUN=name` | everything to GDS, the views, the own checks, the scan shift on the final netlist, the hand-off reports and the full `signoff run` (`SIGNOFF_FLAGS=--record` records its figures, `SIGNOFF_FLAGS=--release` applies the release bars; the two go in runs of their own) |
 
 `make ci` is what `.ci/run` calls. Stages rerun only when the content of
