@@ -306,6 +306,17 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - 58,284 and 3,222 diodes (218 of them spares)
      - ``final8/record.rst``
+   * - closure run 8, release run
+     - bdecb22 (build of 45313f7)
+     - full ``signoff run --release`` (SIGNOFF PASS, record 20 of 20)
+     - +0.191 at sign-off
+     - 0
+     - +0.045 at sign-off
+     - 0
+     - DRC (without the extra rules, left out at release) and LVS pass
+     - 3.86
+     - 58,284 and 3,222 diodes
+     - ``final8/record.rst``
    * - metal-only trial on a copy of the release 1.3 database
      - 45313f7
      - revision bit 0 set, ``signoff run --only frozen,faults,equiv,lvs,drc`` of the trial configuration

@@ -434,6 +434,17 @@ run's build (above) passed the same five checks.
 Release run
 -----------
 
-``signoff run --release`` refuses ``--record``, so it runs after the record
+``signoff run --release`` refuses ``--record``, so it ran after the record
 run, on the commit that records it, in the same checkout and build, with
-its own output folder (``build/signoff/release``). It is still to come.
+its own output folder (``build/signoff/release``). It ran on commit
+bdecb22 (which adds this record, the recorded figures and the generated
+tables, and changes none of the flow's inputs), with nothing rebuilt::
+
+   PASS  lvs          26 of 26 items passed, 1363 s
+   PASS  drc          3 of 3 items passed, 1396 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS donegal_rsr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every recorded figure equals the record run's (record 20 of 20). This
+layout is named release 1.3 (commit bdecb22).

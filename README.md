@@ -20,11 +20,11 @@ spare cells stand.
 
 ## State
 
-The design is **signed off**: closure run 8 ends in SIGNOFF PASS for
-`donegal_rsr`, both modes, three corners, and passes every own check. Its
-release run (`signoff run --release` on the commit that records the run,
-in the same build) is still to come; when it passes, that commit is named
-release 1.3. **Release 1.2** (commit c6d17a4, `runs/final7`) is the
+The design is **signed off** as **release 1.3** (commit bdecb22): closure
+run 8 ends in SIGNOFF PASS for `donegal_rsr`, both modes, three corners,
+and passes every own check, and its release run (`signoff run --release`
+on commit bdecb22, which records it, in the same build) also ends in
+SIGNOFF PASS (30 passed, record 20 of 20). **Release 1.2** (commit c6d17a4, `runs/final7`) is the
 release before it; release 1.1 (e6e0a05) and 1.0 (bd28c49) came earlier.
 
 Release 1.3 readies the chip for fixes in metal and vias alone, at the
@@ -133,7 +133,7 @@ Open:
 - The clock tree of release 1.3 needs 1,030 leaf lifts in the first ECO round (93 in release 1.2). After routing the sinks sit at 2.4 to 2.9 ns with a tail of about 30 at 3.1 to 3.2 ns. The tail is behind two feeds at the west end of the record buffer whose input wires the router took around the macro's east end and back across it (1,450 and 1,517 um for 263 and 318 um of bounding box; the cause in the router was not found), and behind four leaves south of the record buffer. A tree stage that does not place a feed where a gap under 60 um between two macros is the only way in did not remove the tail (`runs/eco_ready_trial.rst`).
 - The setup ECO stage buffers a weak driver for its critical loads only. Behind an `sg13g2_nor2_1` that kept seven other loads, the buffer made the path 0.10 ns worse; the stage now keeps its input in that case, so the final database has +0.030 ns of setup at the slow corner on the ECO's extraction (+0.191 ns at sign-off).
 - Review findings still open (`doc/design_review.rst`): a second metal-only trial that uses spare gates, a spare flop on `smp_clk` and a spare diode, with timing, the clock report and the bench (T2); a bad case in which a used spare escapes the checks by its name (T4); antenna repair of a fix with spare diodes or by layer (T9; the stage stops on an antenna violation and the list must name a diode); the spare mix has no delay cells or clock gates (T10).
-- The cell count is 1.9 times the planned 32,000, mostly in the tracker, whose per-tone state follows from the accumulator widths that the Doppler rates require.
+- The cell count is 1.8 times the planned 32,000, mostly in the tracker, whose per-tone state follows from the accumulator widths that the Doppler rates require.
 - Two mutant survivors remain. Bit 27 of the frame time stuck at 0 (11, `rsr_pfb`) shows only after 2^27 samples without a marker, 1.34 s at 100 MHz, which would take over 20 minutes of simulation. The specification says what the time does without markers, but nothing presets the counter, so no bench run gets there. The write enable of queue entry 0 stuck at 1 (95, `rsr_tracker_queue`) overwrites only a free entry, or the head on the edge that pops it. `tests/formal/queue_overwrite` proves on the tracker by k-induction (sby, smtbmc with z3) that an entry written without an accepted push is never read while it holds a sample, and the proof fails on a tracker that lets a full queue wait (`make formal-queue`). Sign-off still counts 95 as a survivor.
 - The static drop treats the pad ring's rails as ideal: the pads are black boxes to the analysis, so the sources are the 38 VDD and 41 VSS straps that reach the pad ring (`scripts/supply_feeds.tcl`).
 
