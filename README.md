@@ -44,7 +44,7 @@ outline, units, memories, clocks and pads of release 1.2:
   name, and listed free by type and place by `make spares`.
 - **Shared tie cells.** Each tie serves up to eight pins within 30 um (40
   um checked): 1,766 tie cells serve 8,274 pins (the 6,012 functional tied
-  pins, spare inputs and the revision pairs), against 6,012 ties in release
+  pins and the 2,262 spare inputs), against 6,012 ties in release
   1.2. `flow/check_ties.tcl` checks the ties, the spares and the revision
   pairs after every stage.
 - **Held outline.** The floorplan holds release 1.2's die and core and
