@@ -50,9 +50,12 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco
 
 # The last setup misses on the routed database: weak drivers of long routes
 # on near-critical paths get a buffer beside them (flow/eco_setup.tcl).
+# When the stage keeps its input, the copy carries the input's date, so
+# touch it to keep make from running the stage again.
 $(BUILD)/7_setup.odb: $(STAMPS)/eco_setup
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/7_setup.log flow/eco_setup.tcl
+	touch $@
 
 # Bad case: the ECO's database with four delay cells in front of its worst
 # setup endpoint (tests/cases/own/eco_setup_slow_path.tcl). With the slew
