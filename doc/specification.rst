@@ -1073,7 +1073,8 @@ Status
 ------
 
 RTL freeze is declared at commit 6030c18. Release 1.3 changes ``rtl/``
-once after it, to add the read-only REVISION register
+once after it, to add the read-only REVISION register, and release 1.4
+sets its BASE field to 0x02 for the new set of base layers
 (runs/revision_register.rst). The routed chip and its sign-off runs called for changes to the
 flow scripts only (runs/final1/record.rst). From the freeze on, a change to
 ``rtl/`` needs a reason from a report, a review finding or a failing test,

@@ -1,4 +1,4 @@
-.PHONY: eco-metal eco-metal-cells eco-metal-bad eco-metal-rtl eco-metal-signoff eco-metal-trial
+.PHONY: eco-metal eco-metal-cells eco-metal-bad eco-metal-rtl eco-metal-patch eco-metal-signoff eco-metal-trial
 
 ECO_METAL := $(BUILD)/eco_metal
 ECO_METAL_IN ?= $(BUILD)/8_final.odb
@@ -58,6 +58,14 @@ eco-metal-bad:
 # default metal revision bit 0 set). It is synthesized apart from the flow
 # for the equivalence check of the trial configuration.
 ECO_RTL_PATCH ?= $(ECO_METAL_CASES)/metal_revision_1.patch
+
+# The patch must apply to this checkout's RTL without fuzz. A patch written
+# against release 1.3's BASE line must not.
+eco-metal-patch:
+	patch --dry-run -F0 -s -p1 < $(ECO_RTL_PATCH)
+	@if patch --dry-run -F0 -s -p1 < $(ECO_METAL_CASES)/bad_base_revision_1.patch > /dev/null 2>&1; then \
+	  echo "FAIL eco-metal-patch applied a patch written for another base revision"; exit 1; fi
+	@echo "PASS eco-metal-patch applies $(ECO_RTL_PATCH) and refuses $(ECO_METAL_CASES)/bad_base_revision_1.patch"
 
 eco-metal-rtl:
 	rm -rf $(ECO_METAL)/rtl

@@ -33,7 +33,7 @@ module rsr_regs
 );
 
   localparam logic [31:0] CHIP_ID = 32'h5253_5201;
-  localparam logic [7:0] BASE_REVISION = 8'h01;   // release 1.3
+  localparam logic [7:0] BASE_REVISION = 8'h02;   // release 1.4
   localparam logic [3:0] METAL_REVISION = 4'h0;
   localparam logic [3:0] RESET_HOLD = 4'd15;      // soft reset pulses last 16 cycles
   localparam logic [4:0] TIMEOUT_LAST = 5'd31;    // tracker answers within 32 cycles

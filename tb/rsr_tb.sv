@@ -15,7 +15,7 @@ module rsr_tb;
   localparam logic [14:0] QCFG = 15'h0008;
   localparam logic [14:0] QDROP = 15'h000C;
   localparam logic [31:0] ID_VALUE = 32'h5253_5201;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0100;  // base 0x01, metal 0x0
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0200;  // base 0x02, metal 0x0
 
   // TRACKER REGISTERS
   localparam logic [14:0] TONE_CONFIG = 15'h0100;

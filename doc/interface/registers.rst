@@ -55,7 +55,7 @@ Register map
    * - 0x0007
      - REVISION
      - read only
-     - 0x0000_0100
+     - 0x0000_0200
      - constant
    * - 0x0008 to 0x000B
      - QCFG0 to QCFG3
@@ -109,11 +109,11 @@ Fields
    * - REVISION
      - 3:0
      - METAL
-     - metal revision, 0x0 in release 1.3
+     - metal revision, 0x0 on each new set of base layers
    * - REVISION
      - 15:8
      - BASE
-     - base-layer revision, 0x01 in release 1.3
+     - base-layer revision, 0x01 in release 1.3 and 0x02 in release 1.4
    * - QCFGn
      - 0
      - ENABLE
