@@ -146,3 +146,4 @@ include flow/own.mk
 include flow/handoff.mk
 include flow/eco_ready.mk
 include flow/eco_metal.mk
+include flow/power.mk
