@@ -147,3 +147,4 @@ include flow/handoff.mk
 include flow/eco_ready.mk
 include flow/eco_metal.mk
 include flow/power.mk
+include flow/tree_growth.mk

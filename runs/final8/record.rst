@@ -128,6 +128,13 @@ than 0.5 ns ahead of the latest sink is lifted (``runs/eco_ready_trial.rst``
 gives the cause of the tail). The lift costs cells and clock power, not a
 limit: the latest sink stays 260 ps under the insertion limit.
 
+A later study of this build's databases (``runs/tree_growth_1_3``)
+corrects the paragraph above. Only ``macro_feed22`` is routed around the
+record buffer in this build, and its sinks are not the latest. The lifts
+come from the spread of the whole smp_clk tree, which the tree stage
+already set, and the figures of ``runs/eco_ready_trial.rst`` belong to
+the routed trial.
+
 Setup ECO stage
 ---------------
 
