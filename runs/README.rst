@@ -328,6 +328,28 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - 58,284
      - ``final8/record.rst``
+   * - stage dates, first ``make signoff`` on a copy of closure run 8's build
+     - bdecb22 with the Makefile change of 84c67b3
+     - setup ECO stage once (input kept), then every own check, sign-off's lock check only
+     - +0.030 on the ECO's extraction
+     - 0
+     - +0.085 on the ECO's extraction
+     - 0
+     - not run
+     - 3.86
+     - 58,284
+     - ``stage_dates.rst``
+   * - stage dates, second ``make signoff`` in the same build
+     - bdecb22 with the Makefile change of 84c67b3
+     - no stage, every own check, sign-off's lock check only
+     - as above
+     - 0
+     - as above
+     - 0
+     - not run
+     - 3.86
+     - 58,284
+     - ``stage_dates.rst``
 
 The rec_clk figures are the nine DDR recorder outputs, which cannot be judged
 before the clock tree: with ideal clocks the forwarded clock has no latency,

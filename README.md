@@ -20,7 +20,16 @@ spare cells stand.
 
 ## State
 
-The design is **signed off** as **release 1.3** (commit bdecb22): closure
+Main's RTL is that of **release 1.4**, which is not laid out yet: it reads
+BASE 0x02 in REVISION and is otherwise release 1.3's RTL
+(`runs/revision_register.rst`). Release 1.4 will recover power at the same
+function, outline, memories, clocks and pads; its groundwork is in
+`runs/power_1_3/record.rst` (where release 1.3's power goes) and
+`runs/tree_growth_1_3/record.rst` (why its clock tree grew). Every layout
+figure below is release 1.3's.
+
+The layout that is **signed off** is **release 1.3** (commit bdecb22, BASE
+0x01): closure
 run 8 ends in SIGNOFF PASS for `donegal_rsr`, both modes, three corners,
 and passes every own check, and its release run (`signoff run --release`
 on commit bdecb22, which records it, in the same build) also ends in
@@ -31,10 +40,10 @@ Release 1.3 readies the chip for fixes in metal and vias alone, at the
 outline, units, memories, clocks and pads of release 1.2:
 
 - **Revision register.** REVISION at SPI word 0x0007, read-only: the base
-  revision of the RTL (0x01) in bits 15:8 and four metal revision bits in
+  revision of the RTL (0x01 in release 1.3, 0x02 on main) in bits 15:8 and four metal revision bits in
   bits 3:0, each driven by one cell of a tie-high and tie-low pair
   (`rtl/rsr_metal_bit.sv`), so that moving the bit's wire to the other
-  cell changes metal and vias only. It is the one RTL change after the
+  cell changes metal and vias only. It was release 1.3's one RTL change after the
   freeze at 6030c18 (d3c9a84; reason in `runs/revision_register.rst`).
 - **Spare cells.** 1,697 spares, 17,919 um2 (2% of the standard-cell area at placement, 1.72% of the final layout's): 87 clusters of inverters,
   buffers, NAND2, NOR2, AOI, OAI, MUX2, XOR2, a flop with reset and two
@@ -116,7 +125,7 @@ logic cells count, the spare diodes do not.
 ## Status
 
 Closed:
-- Specification, interface, design notes, the skew schedule, the integration notes and the review table (`doc/`), with the register map, the spare-cell plan, the tie-cell plan and the metal-only ECO procedure of release 1.3. RTL freeze is declared at commit 6030c18; the one change since is the revision register (d3c9a84), whose reason is in `runs/revision_register.rst`.
+- Specification, interface, design notes, the skew schedule, the integration notes and the review table (`doc/`), with the register map, the spare-cell plan, the tie-cell plan and the metal-only ECO procedure of release 1.3. RTL freeze is declared at commit 6030c18. Two changes followed, the revision register in release 1.3 (d3c9a84) and BASE 0x02 for release 1.4 (c967ea5), with their reasons in `runs/revision_register.rst`.
 - Full-size RTL of every unit, with bit-exact Python models (`model/`) and unit benches (`tests/unit/`).
 - Top-level testbench: twelve runs pass on the RTL, and on the synthesized and final netlists, including the reset sweeps across the SPI handshake (through the data bits of a read) and the ring commit, and REVISION read after every reset, written and read back unchanged.
 - Synthesis, scan (four chains of 2,096 to 2,106 flops), pad ring, floorplan on the held outline, power grid, placement with shared ties and spare cells, the clock tree with the skew schedule, routing, the ECO rounds, the setup ECO stage, fill, seal ring, bond pads and GDS, all by `make`.
@@ -125,12 +134,14 @@ Closed:
 - Own checks, each seen to fail on a bad input and all run by `make signoff`: floorplan and scan targets (spares left out by name and counted), the held outline, the tie, spare and revision-pair check after every stage (lost and moved revision bits, an overloaded tie, a pin out of reach and a tied pin on a rail must fail it), four-state reset simulation, the queue proof, scan shift through every chain of the final netlist, clock report at three corners, hold-buffer budget with the core utilization, TopMetal2 spacing, and the closing check of the setup ECO stage. All pass in closure run 8.
 - Metal-only ECO stage with its bad cases (`make eco-metal-bad`: a list that would move or add a cell, and an input whose cells moved, stop it) and its trial (`make eco-metal-trial`) on a copy of the release 1.3 database.
 - Hand-off views: `make views` writes the netlist, GDS, abstract LEF, SPEF and a Liberty model at each corner, and the SDC of each mode, and checks that the views time as the database does.
+- Groundwork for release 1.4. Release 1.3's 98.7 mW by unit, by cell class and by workload activity on the final netlist, with the changes the figures support and their estimated savings (`runs/power_1_3/record.rst`, `make power-breakdown`). The cause of the clock tree's growth in release 1.3 (`runs/tree_growth_1_3/record.rst`, `make tree-growth`). None of the changes is made.
+- The setup ECO stage touches its database (84c67b3), so a kept input no longer carries the input's date and make no longer runs the stage again in each sub-make of `make signoff`. On a copy of closure run 8's build, a second `make signoff` in the same build ran no stage (`runs/stage_dates.rst`).
 - CI (`.ci/run`, `make ci`) runs in about 10 minutes: 9 min 21 s for `.ci/run` on commit 45313f7 with an empty HOME and build folder on 4 threads, beside the sign-off run of closure run 8.
 
 Open:
+- Main's RTL (release 1.4, BASE 0x02) has run only through CI: bench, coverage and mutants on the RTL, synthesis and placement, and the early sign-off. It is not laid out, and release 1.4's power changes are not made. The savings in `runs/power_1_3/record.rst` are estimates on the one workload, without glitch power and without the tree cells that a new clock gate needs.
 - The release 1.3 record is one flow from an empty build, but not one uninterrupted `make signoff` of the final commit: it stopped in the setup ECO stage and went on in the same build after the stage's fix (45313f7), with the stages before it not run again. A `make signoff` of the final commit from an empty build has not been run.
-- A stage whose script copies its input database keeps the input's date, so the setup ECO stage, which kept its input in closure run 8, ran again (with the same result) in each of the four sub-makes of `make signoff`, about 7 minutes each. The stamps compare content, but make compares the database's date with its stamp's. Fix: give the copied database the current date; not made, since it changes the stage's script after the record run.
-- The clock tree of release 1.3 needs 1,030 leaf lifts in the first ECO round (93 in release 1.2). After routing the sinks sit at 2.4 to 2.9 ns with a tail of about 30 at 3.1 to 3.2 ns. The tail is behind two feeds at the west end of the record buffer whose input wires the router took around the macro's east end and back across it (1,450 and 1,517 um for 263 and 318 um of bounding box; the cause in the router was not found), and behind four leaves south of the record buffer. A tree stage that does not place a feed where a gap under 60 um between two macros is the only way in did not remove the tail (`runs/eco_ready_trial.rst`).
+- The clock tree of release 1.3 has 4,031 cells against 2,392 in release 1.2, and 1,608 of the 1,639 more are the ECO's leaf-lift cells (1,030 leaves lifted in round 1 against 93). The cause is the spread of the whole smp_clk tree, set at the tree stage. Its domain levelling aims the smp_clk sinks 0.25 ns under the out_clk mean. In release 1.3 the ungated out_clk sinks came 0.26 ns earlier than in release 1.2 and the out_clk capture gates only 0.13 ns, so the smp_clk bulk followed the mean down while the latest sinks stayed, and 273 leaves were already outside the ECO's window on estimated wires (6 in release 1.2). The detour of `macro_feed22`'s input (1,418 um for a 311 um box, taken at global route where the Metal4 row across the 40 um gap between state bank B and the record buffer is full) explains none of the lifts. The earlier figures of 1,450 and 1,517 um belong to the routed trial of `runs/eco_ready_trial.rst`, not to the release build. Why the ungated out_clk sinks came earlier was not traced, and the recommended tree-stage changes (`runs/tree_growth_1_3/record.rst`) were not tried.
 - The setup ECO stage buffers a weak driver for its critical loads only. Behind an `sg13g2_nor2_1` that kept seven other loads, the buffer made the path 0.10 ns worse; the stage now keeps its input in that case, so the final database has +0.030 ns of setup at the slow corner on the ECO's extraction (+0.191 ns at sign-off).
 - Review findings still open (`doc/design_review.rst`): a second metal-only trial that uses spare gates, a spare flop on `smp_clk` and a spare diode, with timing, the clock report and the bench (T2); a bad case in which a used spare escapes the checks by its name (T4); antenna repair of a fix with spare diodes or by layer (T9; the stage stops on an antenna violation and the list must name a diode); the spare mix has no delay cells or clock gates (T10).
 - The cell count is 1.8 times the planned 32,000, mostly in the tracker, whose per-tone state follows from the accumulator widths that the Doppler rates require.
@@ -146,7 +157,7 @@ Python 3 with numpy, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan with pads, power grid, placement (`build/flow/`) |
-| `make ci` | the test command: unit benches, placement, floorplan check, four-state check, sign-off bench, coverage and mutants, early sign-off |
+| `make ci` | the test command: unit benches, placement, floorplan check, four-state check, the queue proof, the outline, tie and scan-bypass checks with their bad cases, the metal-only trial's RTL patch (`make eco-metal-patch`), sign-off bench, coverage and mutants, early sign-off |
 | `make cts route eco eco-setup finish` | clock tree with the skew schedule, routing, the ECO rounds on the routed database, the setup ECO stage, fill, seal ring, bond pads and GDS |
 | `make views` | hand-off views in `build/flow/views/`: netlist, GDS, LEF, SPEF and Liberty per corner, SDCs |
 | `make back-checks` | clock report, hold-buffer report, TopMetal2 spacing, each with its bad case |
@@ -156,6 +167,8 @@ Python 3 with numpy, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make eco-metal ECO_LIST=file` | the metal-only ECO stage: a change list applied to the final database, only touched nets routed, new database and GDS in `build/flow/eco_metal/` (`make eco-metal-cells` lists the spares and revision cells to write a list from; `make eco-metal-bad` runs its bad cases) |
 | `make eco-metal-trial` | on a copy of a released final database in a build of its own: revision bit 0 set by the stage, the RTL with the same change synthesized, and the trial configuration's `frozen` (with its fault), equivalence, LVS and DRC |
 | `make pictures-final RUN=name`, `make area-by-class RUN=name` | the layout and spare-cell pictures and the standard cells by class of the final database, into `runs/name/` |
+| `make power-breakdown POWER_BUILD=dir POWER_SIGNOFF=dir` | a sign-off run's power by unit and class, and the workload run on the final netlist that gives clock-gate, register and SRAM port activity, as tables in `runs/power_1_3/` (`make power-breakdown-bad` runs the bad cases) |
+| `make tree-growth TREE_BUILD=dir` | the clock-tree study of `runs/tree_growth_1_3`: the feeds' input nets stage by stage, the gap between bank B and the record buffer, sink arrivals and leaf lifts, tree cells by origin |
 | `make signoff RUN=name` | everything to GDS, the views, the own checks, the scan shift on the final netlist, the hand-off reports and the full `signoff run` (`SIGNOFF_FLAGS=--record` records its figures, `SIGNOFF_FLAGS=--release` applies the release bars; the two go in runs of their own) |
 
 `make ci` is what `.ci/run` calls. Stages rerun only when the content of
