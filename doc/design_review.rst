@@ -269,9 +269,16 @@ updated as runs land.
        check.
      - high
      - The tie check calls a spare free by its connections (inputs on spare
-       ties, outputs open). A used spare must be listed by the fix.
-     - ``make check-ties`` after each stage
-     - open: the used-spare case has no bad input yet
+       ties, outputs open). A used spare must be named by a ``cell`` line of
+       the fix's change list (``SPARES_LISTED``, which ``make eco-metal``
+       sets), or the check fails.
+     - ``make check-ties`` after each stage, ``make check-ties-bad``
+       (``tests/cases/own/spare_used.tcl``: a spare diode joined to a flop's
+       D net)
+     - the bad case fails the check with ``spare spare_antennanp_1 is used,
+       and no change list names it`` and passes with its list, on the
+       placement of the release 1.4 RTL; the scan checks still leave spares
+       out by name and print their count
    * - T5
      - Spare flops are not scan flops. A fix that uses one adds state that
        test cannot load or observe, and its clock needs a leaf of the tree.

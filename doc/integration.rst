@@ -450,7 +450,9 @@ We make a metal revision in four steps:
    ``rtl/rsr_regs.sv``.
 3. ``make eco-metal ECO_LIST=FILE`` runs the stage and the tie check on its
    result, and writes ``8_final.odb``, ``8_final.v`` and ``8_final.gds`` into
-   ``build/flow/eco_metal/``. ``make eco-metal-bad`` shows that the stage
+   ``build/flow/eco_metal/``. The tie check fails on a used spare that no
+   ``cell`` line names, in this list or in the lists of earlier metal
+   revisions given by ``ECO_LISTS_BEFORE``. ``make eco-metal-bad`` shows that the stage
    refuses a list that would move or add a cell and an input whose cells
    moved.
 4. ``make eco-metal-rtl`` synthesizes the RTL with the patch named by

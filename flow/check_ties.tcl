@@ -177,6 +177,18 @@ namespace eval tie_check {
 
     # SPARES
     # A free spare has every input on a spare tie, and a diode is left open.
+    # The scan and floorplan checks leave spares out by name, so a used spare
+    # must be named by a cell line of a change list in SPARES_LISTED.
+    set listed {}
+    if {[info exists ::env(SPARES_LISTED)]} {
+      foreach path $::env(SPARES_LISTED) {
+        set file [open $path]
+        foreach line [split [read $file] "\n"] {
+          if {[regexp {^\s*cell\s+(\S+)} $line -> name]} { lappend listed $name }
+        }
+        close $file
+      }
+    }
     set used 0
     foreach spare $spares {
       if {![$spare isDoNotTouch]} { fail "spare [$spare getName] is not dont-touch" }
@@ -187,6 +199,7 @@ namespace eval tie_check {
       if {$output ne "NULL" && [llength [gate_loads [$output getNet]]] > 0 || \
           $output eq "NULL" && [[$spare findITerm A] getNet] ne "NULL"} {
         incr used
+        if {[$spare getName] ni $listed} { fail "spare [$spare getName] is used, and no change list names it" }
         continue
       }
       foreach iterm [$spare getITerms] {

@@ -10,16 +10,19 @@ ECO_METAL_CASES := tests/cases/eco_metal
 # and routes the nets it touches (flow/eco_metal.tcl). The new database and
 # GDS go to build/flow/eco_metal/. ECO_METAL_IN takes an earlier metal ECO
 # as the input, and ECO_METAL_BASE then names the released database whose
-# cells the result must keep. The targets name the released database as no
-# prerequisite, because the RTL change of a metal revision would otherwise
-# rebuild the whole flow over it.
+# cells the result must keep. ECO_LISTS_BEFORE names the change lists of
+# the earlier metal ECOs, whose used spares the tie check must find named.
+# The targets name the released database as no prerequisite, because the
+# RTL change of a metal revision would otherwise rebuild the whole flow
+# over it.
 eco-metal:
 	@if [ -z "$(ECO_LIST)" ]; then \
 	  echo "name the change list, for example make eco-metal ECO_LIST=$(ECO_METAL_CASES)/share_tie.eco"; exit 1; fi
 	@mkdir -p $(ECO_METAL)
 	ECO_IN=$(ECO_METAL_IN) ECO_BASE=$(ECO_METAL_BASE) ECO_LIST=$(ECO_LIST) ECO_OUT=$(ECO_METAL) \
 	  $(OPENROAD) -log $(ECO_METAL)/eco_metal.log flow/eco_metal.tcl
-	CHECK_DB=$(ECO_METAL)/8_final.odb $(OPENROAD) -log $(ECO_METAL)/check_ties.log flow/check_ties.tcl
+	CHECK_DB=$(ECO_METAL)/8_final.odb SPARES_LISTED="$(ECO_LIST) $(ECO_LISTS_BEFORE)" \
+	  $(OPENROAD) -log $(ECO_METAL)/check_ties.log flow/check_ties.tcl
 
 # Spares and revision cells with their places and output nets, to write a
 # change list from
