@@ -250,8 +250,13 @@ updated as runs land.
      - A second trial uses spare gates, a spare flop on ``smp_clk`` and a
        spare diode, and passes timing at three corners, the clock report and
        the bench.
-     - second trial on the release 1.3 database
-     - open: not written
+     - second trial on the release 1.3 database (``make
+       eco-metal-trial-clone``, ``runs/metal_trial_spares.rst``)
+     - run and passed on a copy of the release 1.3 database: a spare flop
+       on an ``smp_clk`` leaf, a spare buffer, a spare inverter and a spare
+       diode; ``frozen``, its fault, equivalence, the bench on both
+       netlists, timing in both modes at three corners, the clock report,
+       antennas, LVS and DRC with the extra rules
    * - T3
      - A database compare may miss a change in base layers that keeps every
        placement, such as fill on Activ or GatPoly written again or a master
@@ -325,7 +330,10 @@ updated as runs land.
        beside the SRAM outputs. The metal-only stage repairs antennas with
        them or by a change of layer.
      - antenna check of the second trial (T2)
-     - open
+     - run: the trial's new net carries a spare diode, and the stage and
+       sign-off found no antenna violation; the stage's stop on a
+       violation and its repair by a listed diode or a change of layer
+       were not exercised, since no violation arose
    * - T10
      - The spare mix has no delay cells and no clock gates, and a spread by
        logic density puts most spares where routing is tightest.

@@ -1,4 +1,4 @@
-.PHONY: eco-metal eco-metal-cells eco-metal-bad eco-metal-rtl eco-metal-patch eco-metal-signoff eco-metal-trial
+.PHONY: eco-metal eco-metal-cells eco-metal-bad eco-metal-rtl eco-metal-patch eco-metal-signoff eco-metal-trial eco-metal-trial-clone
 
 ECO_METAL := $(BUILD)/eco_metal
 ECO_METAL_IN ?= $(BUILD)/8_final.odb
@@ -95,3 +95,17 @@ eco-metal-trial:
 	$(MAKE) eco-metal ECO_LIST=$(BUILD)/revision_bit0.eco
 	$(MAKE) eco-metal-rtl
 	signoff run signoff/donegal_rsr_metal_trial.toml --only frozen,faults,equiv,lvs,drc --out build/signoff/eco_metal
+
+# TRIAL WITH SPARES
+# A spare flop takes a copy of a functional flop on its smp_clk leaf and
+# drives one of that flop's loads through a spare buffer, with a spare diode
+# on the new net (tests/cases/eco_metal/clone_flop.eco, written for the
+# release 1.3 database). The RTL does not change, so the released
+# synthesized netlist is the reference for equivalence.
+ECO_CLONE_CHECKS := frozen,faults,equiv,gatesim,timing,antenna,lvs,drc
+
+eco-metal-trial-clone:
+	$(MAKE) eco-metal ECO_LIST=$(ECO_METAL_CASES)/clone_flop.eco
+	cp $(BUILD)/1_synth.v $(ECO_METAL)/1_synth.v
+	scripts/clock_report.sh $(ECO_METAL)/8_final.odb $(BUILD)/reports/clock_eco_metal
+	signoff run signoff/donegal_rsr_metal_trial.toml --only $(ECO_CLONE_CHECKS) --out build/signoff/eco_metal_clone

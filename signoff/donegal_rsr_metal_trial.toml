@@ -61,6 +61,17 @@ sdc = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
+# OUTPUT PADS AND SCHEDULED CLOCKS
+# As in signoff/donegal_rsr.toml, so that the trial's timing is judged as
+# the release's.
+[[timing.macro_pin]]
+name = ["u_pad_e_rec_clk.u_io/pad", "g_pad_e_rec_data*.u_pad.u_io/pad", "u_pad_e_rec_frame.u_io/pad", "u_pad_s_spi_miso.u_io/pad", "g_pad_s_scan_out*.u_pad.u_io/pad"]
+reason = "The 30 mA output pads drive the 10 pF board load, which is above their rated 2.6 pF but inside the 30 pF range of their delay tables."
+
+[[timing.offset]]
+name = ["u_core.cap_*_reg", "core_rec_clk_reg"]
+reason = "The digitizer capture flops are clocked early for hold at the pins, and the rec_clk phase flop is clocked apart from the other falling-edge sinks, at the arrival that centres the recorder window at the pins (flow/skew_schedule.tcl)."
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -114,6 +114,7 @@ figure is given where release 1.3 moved it.
 | Spare cells | about 2% of the standard-cell area | 1,697 cells (1,479 logic and flops, 218 diodes), 17,919 um2: 2% of the standard cells at placement, 1.72% in the final layout | none | `runs/final8/area_by_class.txt`, 45313f7 |
 | Tie cells | shared, at most 8 pins within 40 um each | 1,766 tie cells (12,817 um2), largest fanout 8, farthest pin 34.8 um; 6,012 ties of 43,633 um2 in release 1.2 | met | `runs/final8`, 45313f7 |
 | Metal-only trial | `frozen`, its fault, equivalence, LVS, DRC | revision bit 0 set on a copy of the release 1.3 database: `frozen` 4 of 4, `faults` 1 of 1, `equiv` 6 of 6, LVS 26 of 26, DRC 3 of 3 | met | `runs/final8/record.rst`, 45313f7 |
+| Metal-only trial with spares | the same, with the bench, timing and the clock report | a spare flop, buffer, inverter and diode used on a copy of the release 1.3 database: `frozen` 4 of 4, `faults` 1 of 1, `equiv` 6 of 6, `gatesim` 24 of 24, `slack` 36 of 36 (+0.191 and +0.045 ns), `clocks` 13 of 13, our clock report met, antennas, LVS 26 of 26, DRC 3 of 3 | met | `runs/metal_trial_spares.rst`, bdecb22 with the tie check and trial configuration of main |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20, 2 survivors listed below | 3 and 5 | `runs/final8`, 45313f7 |
 | Gate simulation, synthesized and final netlists | every run passes | 24 of 24 items | met | `runs/final8`, 45313f7 |
 | Line and branch coverage | 90% | 100% and 100%, three written exclusions | 10 points | `runs/final8`, 45313f7 |
@@ -132,6 +133,7 @@ Closed:
 - The chip select: its sck copy is bounded into the three `smp_clk` synchronizer pins at 20 ns from the sck edge (`flow/constraints/func.sdc`), and `signoff run` times it (`constrained` 19 of 19 in closure runs 6, 7 and 8). `signoff/pending` holds no row.
 - The ECO rounds see every change that a round made to the netlist and stand only on a round that changed nothing; a round reroutes only the nets of pins that moved. `make signoff` refuses to start without a new `RUN`.
 - Own checks, each seen to fail on a bad input and all run by `make signoff`: floorplan and scan targets (spares left out by name and counted), the held outline, the tie, spare and revision-pair check after every stage (lost and moved revision bits, an overloaded tie, a pin out of reach and a tied pin on a rail must fail it), four-state reset simulation, the queue proof, scan shift through every chain of the final netlist, clock report at three corners, hold-buffer budget with the core utilization, TopMetal2 spacing, and the closing check of the setup ECO stage. All pass in closure run 8.
+- Second metal-only trial, with spares (review finding T2, `runs/metal_trial_spares.rst`, `make eco-metal-trial-clone`): on a copy of the release 1.3 database a spare flop takes a copy of an FFT register on its `smp_clk` leaf and drives one of its loads through a spare buffer, with a spare inverter holding its reset and a spare diode on the new net. The stage routed 8 nets with no marker and no antenna violation, the tie check found the 4 used spares named by the list, our clock report met every limit at three corners, and the trial configuration's sign-off passed `frozen` with its fault, equivalence, the bench on both netlists, timing in both modes at three corners, antennas, LVS and DRC with the extra rules (15 checks). The configuration gained the release's pad and clock-offset tables for it.
 - Metal-only ECO stage with its bad cases (`make eco-metal-bad`: a list that would move or add a cell, and an input whose cells moved, stop it). The tie check fails on a used spare that no change list names (review finding T4; bad case in `make check-ties-bad`, run in CI on the placement of main's RTL) and its trial (`make eco-metal-trial`) on a copy of the release 1.3 database.
 - Hand-off views: `make views` writes the netlist, GDS, abstract LEF, SPEF and a Liberty model at each corner, and the SDC of each mode, and checks that the views time as the database does.
 - Groundwork for release 1.4. Release 1.3's 98.7 mW by unit, by cell class and by workload activity on the final netlist, with the changes the figures support and their estimated savings (`runs/power_1_3/record.rst`, `make power-breakdown`). The cause of the clock tree's growth in release 1.3 (`runs/tree_growth_1_3/record.rst`, `make tree-growth`). None of the changes is made.
@@ -143,7 +145,7 @@ Open:
 - The release 1.3 record is one flow from an empty build, but not one uninterrupted `make signoff` of the final commit: it stopped in the setup ECO stage and went on in the same build after the stage's fix (45313f7), with the stages before it not run again. A `make signoff` of the final commit from an empty build has not been run.
 - The clock tree of release 1.3 has 4,031 cells against 2,392 in release 1.2, and 1,608 of the 1,639 more are the ECO's leaf-lift cells (1,030 leaves lifted in round 1 against 93). The cause is the spread of the whole smp_clk tree, set at the tree stage. Its domain levelling aims the smp_clk sinks 0.25 ns under the out_clk mean. In release 1.3 the ungated out_clk sinks came 0.26 ns earlier than in release 1.2 and the out_clk capture gates only 0.13 ns, so the smp_clk bulk followed the mean down while the latest sinks stayed, and 273 leaves were already outside the ECO's window on estimated wires (6 in release 1.2). The detour of `macro_feed22`'s input (1,418 um for a 311 um box, taken at global route where the Metal4 row across the 40 um gap between state bank B and the record buffer is full) explains none of the lifts. The earlier figures of 1,450 and 1,517 um belong to the routed trial of `runs/eco_ready_trial.rst`, not to the release build. Why the ungated out_clk sinks came earlier was not traced, and the recommended tree-stage changes (`runs/tree_growth_1_3/record.rst`) were not tried.
 - The setup ECO stage buffers a weak driver for its critical loads only. Behind an `sg13g2_nor2_1` that kept seven other loads, the buffer made the path 0.10 ns worse; the stage now keeps its input in that case, so the final database has +0.030 ns of setup at the slow corner on the ECO's extraction (+0.191 ns at sign-off).
-- Review findings still open (`doc/design_review.rst`): a second metal-only trial that uses spare gates, a spare flop on `smp_clk` and a spare diode, with timing, the clock report and the bench (T2); antenna repair of a fix with spare diodes or by layer (T9; the stage stops on an antenna violation and the list must name a diode); the spare mix has no delay cells or clock gates (T10).
+- Review findings still open (`doc/design_review.rst`): the metal-only stage's stop on an antenna violation and its repair by a listed spare diode or a change of layer have not been exercised, since no trial raised a violation (T9); the spare mix has no delay cells or clock gates (T10).
 - The cell count is 1.8 times the planned 32,000, mostly in the tracker, whose per-tone state follows from the accumulator widths that the Doppler rates require.
 - Two mutant survivors remain. Bit 27 of the frame time stuck at 0 (11, `rsr_pfb`) shows only after 2^27 samples without a marker, 1.34 s at 100 MHz, which would take over 20 minutes of simulation. The specification says what the time does without markers, but nothing presets the counter, so no bench run gets there. The write enable of queue entry 0 stuck at 1 (95, `rsr_tracker_queue`) overwrites only a free entry, or the head on the edge that pops it. `tests/formal/queue_overwrite` proves on the tracker by k-induction (sby, smtbmc with z3) that an entry written without an accepted push is never read while it holds a sample, and the proof fails on a tracker that lets a full queue wait (`make formal-queue`). Sign-off still counts 95 as a survivor.
 - The static drop treats the pad ring's rails as ideal: the pads are black boxes to the analysis, so the sources are the 38 VDD and 41 VSS straps that reach the pad ring (`scripts/supply_feeds.tcl`).
