@@ -328,6 +328,17 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - 58,284
      - ``final8/record.rst``
+   * - metal-only trial with spares on a copy of the release 1.3 database
+     - bdecb22 with the tie check and trial configuration of 29c3c03
+     - spare flop, buffer, inverter and diode used, 8 nets rerouted, ``signoff run --only frozen,faults,equiv,gatesim,timing,antenna,lvs,drc`` of the trial configuration (15 passed)
+     - +0.191 at sign-off
+     - 0
+     - +0.045 at sign-off
+     - 0
+     - DRC (with the extra rules) and LVS pass
+     - 3.86
+     - 58,284
+     - ``metal_trial_spares.rst``
    * - stage dates, first ``make signoff`` on a copy of closure run 8's build
      - bdecb22 with the Makefile change of 84c67b3
      - setup ECO stage once (input kept), then every own check, sign-off's lock check only
