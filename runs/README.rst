@@ -328,6 +328,17 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - 58,284
      - ``final8/record.rst``
+   * - second build of release 1.3, one ``make signoff`` from an empty build
+     - bdecb22
+     - full ``signoff run`` (SIGNOFF PASS, 30 passed), every own check passes; differs from closure run 8 from placement on
+     - +0.376 at sign-off
+     - 0
+     - +0.065 at sign-off
+     - 0
+     - DRC (with the extra rules) and LVS pass
+     - 3.86
+     - not counted
+     - ``rebuild_1_3.rst``
    * - metal-only trial with spares on a copy of the release 1.3 database
      - bdecb22 with the tie check and trial configuration of 29c3c03
      - spare flop, buffer, inverter and diode used, 8 nets rerouted, ``signoff run --only frozen,faults,equiv,gatesim,timing,antenna,lvs,drc`` of the trial configuration (15 passed)

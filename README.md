@@ -142,7 +142,8 @@ Closed:
 
 Open:
 - Main's RTL (release 1.4, BASE 0x02) has run only through CI: bench, coverage and mutants on the RTL, synthesis and placement, and the early sign-off. It is not laid out, and release 1.4's power changes are not made. The savings in `runs/power_1_3/record.rst` are estimates on the one workload, without glitch power and without the tree cells that a new clock gate needs.
-- The release 1.3 record is one flow from an empty build, but not one uninterrupted `make signoff` of the final commit: it stopped in the setup ECO stage and went on in the same build after the stage's fix (45313f7), with the stages before it not run again. A `make signoff` of the final commit from an empty build has not been run.
+- The flow does not repeat from placement on: a second uninterrupted `make signoff` of bdecb22 from an empty build (`runs/rebuild_1_3.rst`) matched closure run 8 byte for byte through the power grid, but `optimize_mirroring` mirrored 18,584 instances against 18,585, and the tree, routes and ECO rounds differed from there. That build passes every own check and ends in SIGNOFF PASS (30 passed, setup +0.376 ns, hold +0.065 ns), so the release commit closes from an empty build, but its database is not the release's. Dropping the mirroring step (2.1% of HPWL here) or an OpenROAD with the upstream fix was not tried.
+- In that second build the ECO rounds did not settle: rounds 5 and 6 each lifted the same four leaves by a few picoseconds, and the reroute of round 6 was not checked by another round (sign-off then passed on the final database).
 - The clock tree of release 1.3 has 4,031 cells against 2,392 in release 1.2, and 1,608 of the 1,639 more are the ECO's leaf-lift cells (1,030 leaves lifted in round 1 against 93). The cause is the spread of the whole smp_clk tree, set at the tree stage. Its domain levelling aims the smp_clk sinks 0.25 ns under the out_clk mean. In release 1.3 the ungated out_clk sinks came 0.26 ns earlier than in release 1.2 and the out_clk capture gates only 0.13 ns, so the smp_clk bulk followed the mean down while the latest sinks stayed, and 273 leaves were already outside the ECO's window on estimated wires (6 in release 1.2). The detour of `macro_feed22`'s input (1,418 um for a 311 um box, taken at global route where the Metal4 row across the 40 um gap between state bank B and the record buffer is full) explains none of the lifts. The earlier figures of 1,450 and 1,517 um belong to the routed trial of `runs/eco_ready_trial.rst`, not to the release build. Why the ungated out_clk sinks came earlier was not traced, and the recommended tree-stage changes (`runs/tree_growth_1_3/record.rst`) were not tried.
 - The setup ECO stage buffers a weak driver for its critical loads only. Behind an `sg13g2_nor2_1` that kept seven other loads, the buffer made the path 0.10 ns worse; the stage now keeps its input in that case, so the final database has +0.030 ns of setup at the slow corner on the ECO's extraction (+0.191 ns at sign-off).
 - Review findings still open (`doc/design_review.rst`): the metal-only stage's stop on an antenna violation and its repair by a listed spare diode or a change of layer have not been exercised, since no trial raised a violation (T9); the spare mix has no delay cells or clock gates (T10).
