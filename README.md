@@ -33,7 +33,10 @@ The layout that is **signed off** is **release 1.3** (commit bdecb22, BASE
 run 8 ends in SIGNOFF PASS for `donegal_rsr`, both modes, three corners,
 and passes every own check, and its release run (`signoff run --release`
 on commit bdecb22, which records it, in the same build) also ends in
-SIGNOFF PASS (30 passed, record 20 of 20). **Release 1.2** (commit c6d17a4, `runs/final7`) is the
+SIGNOFF PASS (30 passed, record 20 of 20). A second build of bdecb22, one
+uninterrupted `make signoff` from an empty build, also passes every own
+check and ends in SIGNOFF PASS, but its layout differs from the release's
+from placement on (`runs/rebuild_1_3.rst`). **Release 1.2** (commit c6d17a4, `runs/final7`) is the
 release before it; release 1.1 (e6e0a05) and 1.0 (bd28c49) came earlier.
 
 Release 1.3 readies the chip for fixes in metal and vias alone, at the
