@@ -141,7 +141,7 @@ Closed:
 - Hand-off views: `make views` writes the netlist, GDS, abstract LEF, SPEF and a Liberty model at each corner, and the SDC of each mode, and checks that the views time as the database does.
 - Groundwork for release 1.4. Release 1.3's 98.7 mW by unit, by cell class and by workload activity on the final netlist, with the changes the figures support and their estimated savings (`runs/power_1_3/record.rst`, `make power-breakdown`). The cause of the clock tree's growth in release 1.3 (`runs/tree_growth_1_3/record.rst`, `make tree-growth`). None of the changes is made.
 - The setup ECO stage touches its database (84c67b3), so a kept input no longer carries the input's date and make no longer runs the stage again in each sub-make of `make signoff`. On a copy of closure run 8's build, a second `make signoff` in the same build ran no stage (`runs/stage_dates.rst`).
-- CI (`.ci/run`, `make ci`) runs in about 10 minutes: 9 min 21 s for `.ci/run` on commit 45313f7 with an empty HOME and build folder on 4 threads, beside the sign-off run of closure run 8.
+- CI (`.ci/run`, `make ci`) runs in about 10 minutes: 10 min 25 s for `.ci/run` on commit 63eceb3 with an empty HOME and build folder on 4 threads. Later commits change only the README.
 
 Open:
 - Main's RTL (release 1.4, BASE 0x02) has run only through CI: bench, coverage and mutants on the RTL, synthesis and placement, and the early sign-off. It is not laid out, and release 1.4's power changes are not made. The savings in `runs/power_1_3/record.rst` are estimates on the one workload, without glitch power and without the tree cells that a new clock gate needs.
