@@ -21,45 +21,31 @@ spare cells stand.
 ## State
 
 Main holds the RTL and flow of **release 1.4**, which recovers power at
-release 1.3's function, outline, memories, clocks and pads. It is **not
-signed off** and has **no release run**. The release build of commit
-b54708f (`runs/final10/record.rst`), one `make signoff` from an empty
-build, routed with the latest sink at 3.373 ns, under the 3.5 ns limit
-for the first time in release 1.4, but its ECO rounds went wrong: round 2
-hung the rec_clk phase on a weak levelling buffer 840 um away, round 3
-read the latest sink at 3.725 ns and stopped in its hold repair on an
-output port (RSZ-3017). Commits c023fd4 and bd4c43f fix both.
-
-A closure build of c023fd4, continued in a second checkout from the same
-routed database, converged in four ECO rounds (latest sink 3.365 ns) and
-met setup and hold after the setup ECO stage. A full `signoff run` on its
-final database, with an output folder of its own and without `--record`,
-passed 29 checks, DRC (0 markers), LVS, slack, clocks and the power goals
-among them, and failed only `record`, which compares the figures with
-release 1.3's in `runs/signoff.csv` (`SIGNOFF FAIL donegal_rsr (not signed
-off): 29 passed; failed: record`). Sign-off reads 89.43 mW, 16.36 mW of it
-in the clock group, +0.334 ns of setup and +0.069 ns of hold. The closure
-build's own `make signoff` with `--record` then ended its sign-off in
+release 1.3's function, outline, memories, clocks and pads. Its release
+build, one uninterrupted `make signoff RUN=final11 SIGNOFF_FLAGS=--record
+THREADS=8` of commit c92cfd2 from an empty build folder in a fresh
+checkout (`runs/final11/record.rst`), passed every own check and ended in
 `SIGNOFF PASS donegal_rsr: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record`, and failed as a whole only on the own check
-`eco-settle-bad`, whose case builder found no delay gate to take out (fixed
-on main, passed by hand on the same database). The closure build is not a
-release run, since it continued from a routed database of an earlier
-commit, and its figures are not in `runs/signoff.csv`, which keeps release
-1.3's. Its final layout is
-`runs/final10/layout.png` (registers by unit). Every figure in the sections
-below the next table is release 1.3's.
+levels, faults, record` in 2 hours 47 minutes. Its figures are in
+`runs/signoff.csv`: 89.43 mW, 16.36 mW of it in the clock group, +0.334 ns
+of setup and +0.069 ns of hold. Every saved database of this build, from
+synthesis to the final one, is the same file as that of the closure build
+of c023fd4 (`runs/final10/record.rst`), except the global-route database,
+which differs in bytes but in no instance. The release run
+(`signoff run --release` on the commit that records the build) is next.
+Its final layout is `runs/final11/layout.png` (registers by unit). Every
+figure in the sections below the next table is release 1.3's.
 
 | Target of release 1.4 | Release 1.3 | Release 1.4 |
 |---|---|---|
-| Sign-off `power_mw` | 98.7 mW | at most 93.8 mW (goal in `signoff/donegal_rsr.toml`); **89.43 mW**, `goals` pass (closure build of c023fd4); 87.90 mW on the routed database of b54708f before the ECO |
-| Sign-off `clock_power_mw` | 19.1 mW | at most 17.0 mW (goal); **16.36 mW**, `goals` pass (closure build); 14.94 mW before the ECO |
-| Worst setup, both modes, three corners | +0.191 ns | at least +0.19 ns; **+0.334 ns** (func, slow), `slack` 36 of 36 (closure build) |
-| Worst hold | +0.045 ns | at least 0; +0.069 ns (shift, fast) (closure build) |
-| Insertion delay, unscheduled sinks | 3.240 ns | at most 3.5 ns; 3.365 ns slow (smp_clk; out_clk 3.157 ns), skew 0.512 ns, every limit of the clock report met at three corners (closure build, `scripts/clock_report.sh`); `clocks` 13 of 13 |
-| DRC, LVS, IR drop | met | DRC 0 markers, LVS 26 of 26, drop 0.27% (closure build) |
-| Hold buffers | 1.59% | under 8%; 2.25% (1,506 cells) (closure build, `scripts/hold_buffers.tcl`) |
-| Every other target | met | every other sign-off check passes on the closure build; of the own checks of its `make signoff`, `eco-settle-bad` stopped because its case found no delay gate in front of a leaf driver (the lifts of this build are all buffers), and passed by hand once the case took a buffer (`runs/final10/record.rst`); the others passed |
+| Sign-off `power_mw` | 98.7 mW | at most 93.8 mW (goal in `signoff/donegal_rsr.toml`); **89.43 mW**, `goals` pass (release build of c92cfd2); 87.90 mW on the routed database of b54708f before the ECO |
+| Sign-off `clock_power_mw` | 19.1 mW | at most 17.0 mW (goal); **16.36 mW**, `goals` pass (release build); 14.94 mW before the ECO |
+| Worst setup, both modes, three corners | +0.191 ns | at least +0.19 ns; **+0.334 ns** (func, slow), `slack` 36 of 36 (release build) |
+| Worst hold | +0.045 ns | at least 0; +0.069 ns (shift, fast) (release build) |
+| Insertion delay, unscheduled sinks | 3.240 ns | at most 3.5 ns; 3.365 ns slow (smp_clk; out_clk 3.157 ns), skew 0.512 ns, every limit of the clock report met at three corners (release build, `scripts/clock_report.sh`); `clocks` 13 of 13 |
+| DRC, LVS, IR drop | met | DRC 0 markers, LVS 26 of 26, drop 0.27% (release build) |
+| Hold buffers | 1.59% | under 8%; 2.25% (1,506 cells) (release build, `runs/final11/hold_buffers.txt`) |
+| Every other target | met | every other sign-off check passes, and every own check of `make signoff` passes, its bad cases failing as they should (release build, `runs/final11/record.rst`) |
 
 What is in place for it, each with its own record:
 
