@@ -275,11 +275,14 @@ set report [read $file]
 close $file
 set markers [regexp -all -line {^\s*violation type} $report]
 if {$markers == 0 && [string trim $report] ne ""} { error "ECO: $out/drc.rpt holds markers in a form this stage cannot count" }
-set antennas_after [check_antennas -report_file $out/antenna.txt]
 set antenna_nets {}
 dict for {name net} $touched {
   if {[check_antennas -net $name] > 0} { lappend antenna_nets $name }
 }
+
+# Each check_antennas call rewrites the report file named by the one before,
+# so the whole-design check that keeps its report runs last.
+set antennas_after [check_antennas -report_file $out/antenna.txt]
 puts "ECO: $markers router markers, antenna violations on $antennas_before nets before and $antennas_after after"
 if {$markers > 0 || [llength $antenna_nets] > 0 || $antennas_after > $antennas_before} {
   write_db $out/failed.odb
