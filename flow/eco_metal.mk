@@ -1,4 +1,4 @@
-.PHONY: eco-metal eco-metal-cells eco-metal-bad eco-metal-rtl eco-metal-patch eco-metal-signoff eco-metal-trial eco-metal-trial-clone
+.PHONY: eco-metal eco-metal-cells eco-metal-bad eco-metal-antenna-bad eco-metal-rtl eco-metal-patch eco-metal-signoff eco-metal-trial eco-metal-trial-clone
 
 ECO_METAL := $(BUILD)/eco_metal
 ECO_METAL_IN ?= $(BUILD)/8_final.odb
@@ -55,6 +55,14 @@ eco-metal-bad:
 	CASE_IN=$(ECO_METAL_IN) CASE_OUT=$(ECO_METAL)/bad/moved_input.odb \
 	  $(OPENROAD) -log $(ECO_METAL)/bad/moved_input_edit.log $(ECO_METAL_CASES)/move_cell.tcl
 	$(call eco_metal_bad,moved_input,$(ECO_METAL)/bad/moved_input.odb,$(ECO_METAL_CASES)/share_tie.eco,cells differ from the base layers)
+
+# The trial list of eco-metal-trial-antenna without its diodes must stop the
+# stage on the buffered net, and the antenna report must show the rule it
+# breaks.
+eco-metal-antenna-bad:
+	@mkdir -p $(ECO_METAL)/bad
+	$(call eco_metal_bad,far_load_antenna,$(ECO_METAL_IN),$(ECO_METAL_CASES)/bad_far_load_antenna.eco,trial_copy_buffered breaks the antenna rule)
+	@grep -B4 VIOLATED $(ECO_METAL)/bad/far_load_antenna/antenna.txt
 
 # TRIAL
 # The RTL of a metal revision carries the same change (ECO_RTL_PATCH, by
