@@ -1,4 +1,4 @@
-.PHONY: eco-metal eco-metal-cells eco-metal-bad eco-metal-antenna-bad eco-metal-rtl eco-metal-patch eco-metal-signoff eco-metal-trial eco-metal-trial-clone
+.PHONY: eco-metal eco-metal-cells eco-metal-bad eco-metal-antenna-bad eco-metal-rtl eco-metal-patch eco-metal-signoff eco-metal-trial eco-metal-trial-clone eco-metal-trial-antenna
 
 ECO_METAL := $(BUILD)/eco_metal
 ECO_METAL_IN ?= $(BUILD)/8_final.odb
@@ -117,3 +117,20 @@ eco-metal-trial-clone:
 	cp $(BUILD)/1_synth.v $(ECO_METAL)/1_synth.v
 	scripts/clock_report.sh $(ECO_METAL)/8_final.odb $(BUILD)/reports/clock_eco_metal
 	signoff run signoff/donegal_rsr_metal_trial.toml --only $(ECO_CLONE_CHECKS) --out build/signoff/eco_metal_clone
+
+# TRIAL WITH A FAR LOAD
+# A spare flop takes a copy of u_core.ch_i[11] and drives its load _51734_,
+# 389 um to the south, through a spare buffer. Without a diode the buffered
+# net breaks the antenna rule (eco-metal-antenna-bad), and so may the
+# original net, which the stage reroutes whole. The list connects to each
+# such net the free spare diode nearest to its gate
+# (tests/cases/eco_metal/clone_far_load_1_4.eco, written for the release 1.4
+# database). The checks are those of eco-metal-trial-clone.
+ECO_SIGNOFF_JOBS ?= $(THREADS)
+
+eco-metal-trial-antenna:
+	$(MAKE) eco-metal ECO_LIST=$(ECO_METAL_CASES)/clone_far_load_1_4.eco
+	cp $(BUILD)/1_synth.v $(ECO_METAL)/1_synth.v
+	scripts/clock_report.sh $(ECO_METAL)/8_final.odb $(BUILD)/reports/clock_eco_metal_antenna
+	signoff run signoff/donegal_rsr_metal_trial.toml --only $(ECO_CLONE_CHECKS) -j $(ECO_SIGNOFF_JOBS) \
+	  --out build/signoff/eco_metal_antenna
