@@ -58,10 +58,12 @@ eco-metal-bad:
 
 # The trial list of eco-metal-trial-antenna without its diodes must stop the
 # stage on the buffered net, and the antenna report must show the rule it
-# breaks.
+# breaks. ECO_ANTENNA_BAD set to the trial list itself makes the target fail.
+ECO_ANTENNA_BAD ?= $(ECO_METAL_CASES)/bad_far_load_antenna.eco
+
 eco-metal-antenna-bad:
 	@mkdir -p $(ECO_METAL)/bad
-	$(call eco_metal_bad,far_load_antenna,$(ECO_METAL_IN),$(ECO_METAL_CASES)/bad_far_load_antenna.eco,trial_copy_buffered breaks the antenna rule)
+	$(call eco_metal_bad,far_load_antenna,$(ECO_METAL_IN),$(ECO_ANTENNA_BAD),trial_copy_buffered breaks the antenna rule)
 	@grep -B4 VIOLATED $(ECO_METAL)/bad/far_load_antenna/antenna.txt
 
 # TRIAL
