@@ -11,7 +11,10 @@ stops on it, and repairs it with free spare diodes.
 It ran on a copy of the final database of a closure build of the current
 flow (``build/flow/8_final.odb`` with its ``1_synth.v``), not on the
 release build, in a checkout of branch ``metal-antenna`` from c92cfd2. The
-copy is not released. ``make eco-metal-cells`` listed 1,504 spares and
+copy is not released. The release build of c92cfd2 (``runs/final11``),
+which ended after this trial, wrote a final database that is the same file
+as this copy (``runs/repeat_1_4/builds_c92cfd2.txt``), so the lists and
+results hold for the released database as they stand. ``make eco-metal-cells`` listed 1,504 spares and
 revision cells, and the tie check counts 1,496 spares. They are 76
 clusters of 13 gates and two diodes, 44 diodes at the SRAM outputs and 312
 spare ties, one cluster more than ``runs/spares_1_4.rst`` counted at
@@ -191,6 +194,3 @@ Not checked
   database.
 - ``clone_flop_1_4.eco`` went through the stage and the tie check only,
   without sign-off.
-- We compared no figure with the release build, which was still running.
-  The same list applies to it only if its cell names and places match this
-  copy, which ``make eco-metal-cells`` on its database would show.

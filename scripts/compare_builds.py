@@ -48,7 +48,7 @@ def main():
     differ = 0
     print(f"{'stage':<16} {'result':<10} detail")
     for stage in args.stages:
-        paths = [os.path.join(folder, stage) for folder in (args.first, args.second)]
+        paths = [os.path.abspath(os.path.join(folder, stage)) for folder in (args.first, args.second)]
         missing = [path for path in paths if not os.path.exists(path)]
         if missing:
             print(f"{stage:<16} {'missing':<10} {' '.join(missing)}")
