@@ -329,11 +329,15 @@ updated as runs land.
      - Spare diodes are left unconnected and placed in every cluster and
        beside the SRAM outputs. The metal-only stage repairs antennas with
        them or by a change of layer.
-     - antenna check of the second trial (T2)
+     - antenna check of the second trial (T2); ``make
+       eco-metal-antenna-bad`` and ``make eco-metal-trial-antenna``
      - run: the trial's new net carries a spare diode, and the stage and
-       sign-off found no antenna violation; the stage's stop on a
-       violation and its repair by a listed diode or a change of layer
-       were not exercised, since no violation arose
+       sign-off found no antenna violation. On release 1.4's released
+       database a clone whose buffered net runs 389 um stops the stage on
+       that net (Metal4, 227.94 against 200, ``make eco-metal-antenna-bad``),
+       and two listed spare diodes repair it and the rerouted original net;
+       the trial's 15 sign-off checks pass (``runs/metal_trial_1_4.rst``).
+       A repair by a change of layer was not exercised
    * - T10
      - The spare mix has no delay cells and no clock gates, and a spread by
        logic density puts most spares where routing is tightest.
@@ -401,9 +405,10 @@ Findings P1 to P5 come from a review, by reading, of the plan for release
        bench's ``predicts_word`` assertion; ``make formal-tracker-gates-bad``
        (predicts word on the stage valid must fail)
      - run and passed on the RTL (``runs/gates_1_4/tracker_gates.rst``);
-       on the closure build of c023fd4 the bench passes on the final
-       netlist (``gatesim`` 24 of 24) and the stage gates are open in 50%
-       of the workload's cycles (``runs/power_1_4``)
+       in the release build of release 1.4 (``runs/final11``) the bench
+       passes on the final netlist (``gatesim`` 24 of 24); the stage gates
+       are open in 50% of the workload's cycles on the same final database
+       (``runs/power_1_4``)
    * - P2
      - New gates' enables judged at placement with ideal clocks read 0.7
        to 1.0 ns better than after the tree, since a gated branch sits up
@@ -420,8 +425,9 @@ Findings P1 to P5 come from a review, by reading, of the plan for release
      - run on the first trial (``runs/trial_1_4``): no gate under 0.2 ns at
        placement or after the tree, the new gates from 1.35 ns; on the tree
        of b54708f, whose gates are split by region, none of 382 gates and
-       copies under 0.2 ns (0.401 ns, queue entry 2); no release run signed
-       off
+       copies under 0.2 ns (0.401 ns, queue entry 2); the release build's
+       tree stage is the same database, and its sign-off reads +0.334 ns of
+       setup (``runs/final11``)
    * - P3
      - A cap on clock nets through the 40 um gap at its clock-layer tracks
        never binds, since signals fill the Metal4 row and only about nine
@@ -438,7 +444,9 @@ Findings P1 to P5 come from a review, by reading, of the plan for release
        and 4 round, and with gate copies 6 through and 2 round
        (``runs/trial_1_4``); with gates split by region (b54708f), 5
        through and 2 round, the latest sink 3.250 ns at global route and
-       3.373 ns routed (``runs/tree_region_1_4``)
+       3.373 ns routed (``runs/tree_region_1_4``); the release build has
+       the same tree and meets the insertion limit at 3.365 ns
+       (``runs/final11``)
    * - P4
      - A target of 200 ECO leaf-lift cells is out of reach by the named
        means and does not count the tree stage's own levelling cells.
@@ -447,11 +455,12 @@ Findings P1 to P5 come from a review, by reading, of the plan for release
        the tree's cells are reported by origin with every levelling delay
        cell of the tree stage and the ECO.
      - ``clock_power_mw`` in the release run; ``make tree-cells``
-     - met on the closure build of c023fd4, not a release run:
-       ``clock_power_mw`` 16.36 mW and ``goals`` pass in its sign-off
-       (``runs/final10``), 1,222 leaf lifts drawing 1.50 mW
-       (``runs/power_1_4``); tree cells by origin for the tree stage trials
-       in ``runs/tree_region_1_4``
+     - met in the release build of release 1.4: ``clock_power_mw``
+       16.36 mW and ``goals`` pass (``runs/final11``); 178 levelling cells
+       of the tree stage and 1,222 ECO leaf lifts (1,733 in release 1.3),
+       3,827 tree cells in all against 4,031
+       (``runs/final11/tree_cells.txt``); the lifts draw 1.50 mW
+       (``runs/power_1_4``)
    * - P5
      - One instance mirrored differently moved a second build of release
        1.3 by 0.3 mW, 89 round-1 lifts, 0.19 ns of setup and one ECO round.
@@ -462,8 +471,10 @@ Findings P1 to P5 come from a review, by reading, of the plan for release
      - two builds of one commit compared by ``scripts/compare_builds.py``
      - run: two builds of f4b28a3 and two of b54708f, each pair at 8
        threads, identical through the routed database
-       (``runs/repeat_1_4``); the ECO rounds and final databases not
-       compared
+       (``runs/repeat_1_4``); the release build of c92cfd2 and the closure
+       build of c023fd4 hold the same databases from synthesis to the final
+       one, the global route apart (bytes only), after ECO rounds run in
+       two checkouts (``runs/repeat_1_4/builds_c92cfd2.txt``)
 
 The first review also recomputed several budgets of the plan and found them
 sound: the queue schedule for every fixed set of eight tones in sixteen slots

@@ -356,10 +356,11 @@ them.
 Power and static IR drop
 ------------------------
 
-The power comes from the sign-off run of the routed chip (``runs/final7``,
-``runs/signoff.csv``) at the typical corner, with the activity of the
-sustained workload bench (``test=workload``) between 149,888 ns and
-395,648 ns of bench time. The static drop uses the same activity.
+The power comes from the sign-off run of the routed chip (release 1.4,
+``runs/final11``, ``runs/signoff.csv``) at the typical corner, with the
+activity of the sustained workload bench (``test=workload``) between
+149,888 ns and 395,648 ns of bench time. The static drop uses the same
+activity.
 
 .. list-table::
    :header-rows: 1
@@ -367,26 +368,27 @@ sustained workload bench (``test=workload``) between 149,888 ns and
    * - Figure
      - Value
    * - Power (sign-off ``power_mw``)
-     - 96.2 mW
-   * - Power drawn from ``VDD`` in the drop analysis
-     - 66.9 mW
+     - 89.4 mW
+   * - Clock group (sign-off ``clock_power_mw``)
+     - 16.4 mW
+   * - Pads, SRAMs
+     - 29.2 mW, 9.0 mW
    * - Worst static drop on ``VDD``
-     - 3.8 mV (0.32%)
+     - 3.25 mV (0.27%)
    * - Worst static drop on ``VSS``
-     - 2.6 mV (0.22%)
+     - 2.99 mV (0.25%)
    * - Limit per rail
      - 3% (36 mV)
 
 Release 1.4 gates 33 more register groups (144 clock gates in all, each
-through ``rsr_clock_gate`` with ``cg_test_en``), to reach at most 93.8 mW
-with at most 17.0 mW in the clock group at the same settings. The tree
+through ``rsr_clock_gate`` with ``cg_test_en``), against 98.7 mW and
+19.1 mW in the clock group for release 1.3 at the same settings. The tree
 stage copies a gate for each region of its registers, so the layout holds
-about 380 gate cells (``runs/tree_region_1_4/record.rst``); every copy has
-the gate's clock, enable and test enable. Sign-off's power check read
-89.4 mW, 16.4 mW of it in the clock group, on a database of release 1.4
-after its ECO rounds but before the setup ECO stage and fill
-(``runs/final10/record.rst``). No final layout of release 1.4 has a power
-figure yet.
+382 gate cells (``runs/final11/area_by_class.txt``), and every copy has
+the gate's clock, enable and test enable. The tracker's stage gates are open in
+50% of the workload's cycles (``runs/power_1_4/record.rst``), so the figure
+holds for this workload, and a workload whose stages are valid in more
+cycles opens them more often.
 
 The sources of the drop analysis are the [power] entries of
 ``signoff/donegal_rsr.toml``, written by ``scripts/supply_feeds.tcl``. There

@@ -1079,7 +1079,8 @@ sets its BASE field to 0x02 for the new set of base layers
 the RTL, on register groups that load rarely or only on a valid pipeline
 stage, each proved against release 1.3's RTL (runs/gates_1_4), to bring
 the sign-off power from 98.7 mW to at most 93.8 mW and the clock group
-from 19.1 mW to at most 17.0 mW. The routed chip and its sign-off runs called for changes to the
+from 19.1 mW to at most 17.0 mW. Its release build reads 89.4 and 16.4 mW
+(runs/final11). The routed chip and its sign-off runs called for changes to the
 flow scripts only (runs/final1/record.rst). From the freeze on, a change to
 ``rtl/`` needs a reason from a report, a review finding or a failing test,
 and is recorded in ``runs/`` with that reason. The sizes in this document

@@ -9,13 +9,13 @@ third-order PLLs, records four chosen channels into ring buffers, and streams
 frames and tone records to the recorder over a DDR byte bus. It is
 programmed over SPI.
 
-![Final layout](runs/final8/layout.png)
+![Final layout](runs/final11/layout.png)
 
-The picture is the routed chip of closure run 8, release 1.3 (run record
-`runs/final8/record.rst`, flow of commit 45313f7): pad ring, the four ring
+The picture is the routed chip of release 1.4's release build (run record
+`runs/final11/record.rst`, commit c92cfd2): pad ring, the four ring
 buffers in the east, the record buffer between them, the state and
 predicts banks upright beside the tracker, the channelizer in the west.
-Registers are coloured by unit. `runs/final8/spares.png` shows where the
+Registers are coloured by unit. `runs/final11/spares.png` shows where the
 spare cells stand.
 
 ## State
@@ -90,12 +90,27 @@ What is in place for it, each with its own record:
   Sign-off's `equiv`, `structure` and `crossings` pass on that tree.
 - **Repeatable flow** (`runs/repeat_1_4/record.rst`): both stages mirror by
   `flow/mirror.tcl` in place of `optimize_mirroring`. Two builds of
-  f4b28a3, and two of the release commit b54708f, each pair at 8 threads,
-  were identical through the routed database (`scripts/compare_builds.py`).
+  f4b28a3, and two of b54708f, each pair at 8 threads, were identical
+  through the routed database (`scripts/compare_builds.py`). The release
+  build of c92cfd2 and the closure build of c023fd4 hold the same files
+  from synthesis to the final database
+  (`runs/repeat_1_4/builds_c92cfd2.txt`); their global-route databases
+  differ in bytes but in no instance, and their GDS files in bytes.
 - **ECO rounds settle** (`runs/eco_settle.rst`): a round whose lifts are all
   under the smallest delay cell and whose repair only swaps pins stands.
 - **Spares** (`runs/spares_1_4.rst`): each cluster holds two delay cells and
-  a clock gate, at 2% of the cell area.
+  a clock gate, at 2% of the cell area (76 clusters in the release build).
+- **Metal-only trial with an antenna repair** (review finding T9,
+  `runs/metal_trial_1_4.rst`): on a copy of the released final database, a
+  spare flop copies `u_core.ch_i[11]` and drives a load 389 um away
+  through a spare buffer. Without a diode the stage stops on the buffered
+  net (Metal4, cumulative ratio 227.94 against 200; `make
+  eco-metal-antenna-bad`). With the nearest free spare diode on that net
+  and a second on the original net, whose reroute then broke Metal3, the
+  stage passes, and the trial configuration's 15 checks pass (`frozen`
+  and its fault, equivalence, the bench on both netlists, timing, antennas,
+  LVS, DRC with the extra rules; `make eco-metal-trial-antenna`). The
+  stage's antenna report now keeps every touched net.
 - **Setup ECO stage**: sizes a weak driver up before it buffers behind it.
 - **Enable timing of every clock gate** with its clock 0.7 ns early at
   placement and propagated after the tree (`scripts/gate_enable_slack.tcl`):
@@ -107,16 +122,12 @@ What is in place for it, each with its own record:
   bit of `rsr_tracker_update` with the model over 65,536 starts and fails
   on bit 3 of the frequency operand stuck at 0 (`make unit-survivor13-bad`).
 
-The layout that is **signed off** is **release 1.3** (commit bdecb22, BASE
-0x01): closure
-run 8 ends in SIGNOFF PASS for `donegal_rsr`, both modes, three corners,
-and passes every own check, and its release run (`signoff run --release`
-on commit bdecb22, which records it, in the same build) also ends in
-SIGNOFF PASS (30 passed, record 20 of 20). A second build of bdecb22, one
-uninterrupted `make signoff` from an empty build, also passes every own
-check and ends in SIGNOFF PASS, but its layout differs from the release's
-from placement on (`runs/rebuild_1_3.rst`). **Release 1.2** (commit c6d17a4, `runs/final7`) is the
-release before it; release 1.1 (e6e0a05) and 1.0 (bd28c49) came earlier.
+**Release 1.3** (commit bdecb22, BASE 0x01, `runs/final8`) is the release
+before it: closure run 8 and its release run on bdecb22 both end in
+SIGNOFF PASS (30 passed, record 20 of 20), and a second build of bdecb22
+differs from it from placement on (`runs/rebuild_1_3.rst`). **Release 1.2**
+(commit c6d17a4, `runs/final7`) came before that, and release 1.1 (e6e0a05)
+and 1.0 (bd28c49) earlier.
 
 Release 1.3 readies the chip for fixes in metal and vias alone, at the
 outline, units, memories, clocks and pads of release 1.2:
@@ -167,39 +178,40 @@ outline, units, memories, clocks and pads of release 1.2:
 
 ## Targets and results
 
-Figures are from closure run 8 (`runs/final8`, flow of 45313f7): sign-off
-figures from its `signoff run --record` (`runs/signoff.csv`), the others
-from its own checks. The margin is the distance to the limit. Release 1.2's
-figure is given where release 1.3 moved it.
+Figures are from the release build of release 1.4 (`runs/final11`, commit
+c92cfd2): sign-off figures from its `signoff run --record`
+(`runs/signoff.csv`), the others from its own checks. The margin is the
+distance to the limit. Release 1.3's figure is given where release 1.4
+moved it.
 
 | Target (specification) | Limit | Measured | Margin | Run, commit |
 |---|---|---|---|---|
-| Throughput, sustained workload | 1000 samples per kcycle | 1000 | met | `runs/final8` bench, 45313f7 |
-| Lost samples with the recorder ready | 0 | 0 | met | `runs/final8` bench, 45313f7 |
-| Setup, both modes, three corners | >= 0 | +0.191 ns (worst: `ch_valid` into the clock-gate enable of queue entry 6, slow), `slack` 36 of 36 | 0.191 ns | `runs/final8`, 45313f7 |
-| Hold, both modes, three corners | >= 0 | +0.045 ns (fast, a queue write address into ring buffer 2) | 0.045 ns | `runs/final8`, 45313f7 |
-| Chip select into the smp_clk synchronizers | bounded, 20 ns from sck | `constrained` 19 of 19 | met | `runs/final8`, 45313f7 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met, `electrical` 19 of 19 | met | `runs/final8`, 45313f7 |
-| Clock-pin slew at typical | <= 150 ps | met (`clocks` 13 of 13) | met | `runs/final8`, 45313f7 |
-| Insertion delay, unscheduled sinks | <= 3.5 ns | 3.240 ns slow (smp_clk; out_clk 3.127 ns), 2.090 ns typical, 1.428 ns fast | 260 ps (slow; 87 ps in release 1.2) | `runs/final8` clock report, 45313f7 |
-| Skew per domain | <= 0.6 ns | smp_clk 0.511, 0.355, 0.278 ns; out_clk 0.376, 0.288, 0.231 ns (slow, typical, fast); sck 0.014 ns | 89 ps (smp_clk, slow) | `runs/final8` clock report, 45313f7 |
-| Skew of smp_clk and out_clk together | <= 0.6 ns | 0.511, 0.355, 0.279 ns | 89 ps (slow) | `runs/final8` clock report, 45313f7 |
-| Scheduled groups | within 150 ps of target, offset <= 2.0 ns | within 115 ps at slow (banks), 66 ps at fast (banks; phase 49 ps early, 108 ps in release 1.2); largest offset 1.691 ns (capture, slow) | 35 ps (banks, slow); 309 ps (offset) | `runs/final8` clock report, 45313f7 |
-| Recorder window at the pins (setup, hold) | >= 0 | 1.298 and 0.536 ns slow, 0.724 and 1.456 ns typical, 0.451 and 2.023 ns fast | 0.451 ns | `runs/final8` clock report, 45313f7 |
-| Hold buffers | < 8% of standard-cell area | 1.59% (1,039 cells) | 6.41 points | `runs/final8/hold_buffers.txt`, 45313f7 |
-| Static IR drop per rail | <= 3% | VDD 0.36% (4.3 mV), VSS 0.16% (2.0 mV), fed at the pad ring | 2.64 points | `runs/final8`, 45313f7 |
-| Power, sustained workload | none | 98.7 mW (96.2 mW in release 1.2) | none | `runs/final8`, 45313f7 |
-| DRC, LVS | clean | DRC passes (main deck, the kit's extra rules and density; 852 markers inside the pad cells, where a bond pad meets its I/O cell, are not counted by the tool); LVS passes | met | `runs/final8`, 45313f7 |
-| Die outline | <= 7,470,000 um2 | 7,463,300 um2 (3,084 x 2,420 um), held at release 1.2's | 6,700 um2 | `runs/final8`, 45313f7 |
-| Utilization | 56% at RTL freeze | 57.6% placed (58.2% in release 1.2), 61.3% final with tree, hold buffers and spares | none | `runs/final8`, 45313f7 |
-| Standard cells | about 32,000 planned, 64,000 ceiling | 58,284 in the final layout (1,766 of them tie cells and 1,479 spare logic cells), 3,004 antenna diodes and 218 spare diodes; 60,460 in release 1.2 | 5,716 to the ceiling | `runs/final8/area_by_class.txt`, 45313f7 |
-| Spare cells | about 2% of the standard-cell area | 1,697 cells (1,479 logic and flops, 218 diodes), 17,919 um2: 2% of the standard cells at placement, 1.72% in the final layout | none | `runs/final8/area_by_class.txt`, 45313f7 |
-| Tie cells | shared, at most 8 pins within 40 um each | 1,766 tie cells (12,817 um2), largest fanout 8, farthest pin 34.8 um; 6,012 ties of 43,633 um2 in release 1.2 | met | `runs/final8`, 45313f7 |
-| Metal-only trial | `frozen`, its fault, equivalence, LVS, DRC | revision bit 0 set on a copy of the release 1.3 database: `frozen` 4 of 4, `faults` 1 of 1, `equiv` 6 of 6, LVS 26 of 26, DRC 3 of 3 | met | `runs/final8/record.rst`, 45313f7 |
-| Metal-only trial with spares | the same, with the bench, timing and the clock report | a spare flop, buffer, inverter and diode used on a copy of the release 1.3 database: `frozen` 4 of 4, `faults` 1 of 1, `equiv` 6 of 6, `gatesim` 24 of 24, `slack` 36 of 36 (+0.191 and +0.045 ns), `clocks` 13 of 13, our clock report met, antennas, LVS 26 of 26, DRC 3 of 3 | met | `runs/metal_trial_spares.rst`, bdecb22 with the tie check and trial configuration of main |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20, 2 survivors listed below | 3 and 5 | `runs/final8`, 45313f7 |
-| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 items | met | `runs/final8`, 45313f7 |
-| Line and branch coverage | 90% | 100% and 100%, three written exclusions | 10 points | `runs/final8`, 45313f7 |
+| Throughput, sustained workload | 1000 samples per kcycle | 1000 | met | `runs/final11`, c92cfd2 |
+| Lost samples with the recorder ready | 0 | 0 | met | `runs/final11`, c92cfd2 |
+| Setup, both modes, three corners | >= 0 | +0.334 ns (worst: queue read index 0 into the predicts bank's enable, slow; +0.191 ns in release 1.3), `slack` 36 of 36 | 0.334 ns | `runs/final11`, c92cfd2 |
+| Hold, both modes, three corners | >= 0 | +0.069 ns (fast, a ring-buffer read address into ring buffer 3) | 0.069 ns | `runs/final11`, c92cfd2 |
+| Chip select into the smp_clk synchronizers | bounded, 20 ns from sck | `constrained` 19 of 19 | met | `runs/final11`, c92cfd2 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, `electrical` 19 of 19 | met | `runs/final11`, c92cfd2 |
+| Clock-pin slew at typical | <= 150 ps | met (`clocks` 13 of 13) | met | `runs/final11`, c92cfd2 |
+| Insertion delay, unscheduled sinks | <= 3.5 ns | 3.365 ns slow (smp_clk; out_clk 3.157 ns), 2.182 ns typical, 1.519 ns fast; 3.240 ns slow in release 1.3 | 135 ps (slow) | `runs/final11`, c92cfd2 clock report |
+| Skew per domain | <= 0.6 ns | smp_clk 0.512, 0.350, 0.296 ns; out_clk 0.269, 0.206, 0.170 ns (slow, typical, fast); sck 0.051 ns | 88 ps (smp_clk, slow) | `runs/final11`, c92cfd2 clock report |
+| Skew of smp_clk and out_clk together | <= 0.6 ns | 0.512, 0.350, 0.296 ns | 88 ps (slow) | `runs/final11`, c92cfd2 clock report |
+| Scheduled groups | within 150 ps of target, offset <= 2.0 ns | within 112 ps at slow (phase), 65 ps at fast (banks); largest offset 1.815 ns (capture, slow) | 38 ps (phase, slow); 185 ps (offset) | `runs/final11`, c92cfd2 clock report |
+| Recorder window at the pins (setup, hold) | >= 0 | 1.087 and 0.201 ns slow, 0.601 and 1.242 ns typical, 0.355 and 1.902 ns fast | 0.201 ns | `runs/final11`, c92cfd2 clock report |
+| Hold buffers | < 8% of standard-cell area | 2.25% (1,506 cells); 1.59% in release 1.3 | 5.75 points | `runs/final11/hold_buffers.txt`, c92cfd2 |
+| Static IR drop per rail | <= 3% | VDD 0.27% (3.25 mV), VSS 0.25% (2.99 mV), fed at the pad ring | 2.73 points | `runs/final11`, c92cfd2 |
+| Power, sustained workload | at most 93.8 mW (release 1.4 goal) | 89.43 mW (98.7 mW in release 1.3) | 4.37 mW | `runs/final11`, c92cfd2 |
+| Clock group power | at most 17.0 mW (release 1.4 goal) | 16.36 mW (19.1 mW in release 1.3) | 0.64 mW | `runs/final11`, c92cfd2 |
+| DRC, LVS | clean | DRC passes (863 rules of the kit's deck and density; 852 markers inside the pad cells, where a bond pad meets its I/O cell, are not counted by the tool); LVS 26 of 26 | met | `runs/final11`, c92cfd2 |
+| Die outline | <= 7,470,000 um2 | 7,463,300 um2 (3,084 x 2,420 um), held at release 1.2's | 6,700 um2 | `runs/final11`, c92cfd2 |
+| Utilization | 56% at RTL freeze | 57.9% placed, 61.7% final with tree, hold buffers and spares | none | `runs/final11`, c92cfd2 |
+| Standard cells | about 32,000 planned, 64,000 ceiling | 59,107 in the final layout (1,428 tie cells, 1,300 spare cells with their 312 ties), 3,258 antenna diodes and 196 spare diodes; 58,284 in release 1.3 | 4,893 to the ceiling | `runs/final11/area_by_class.txt`, c92cfd2 |
+| Spare cells | about 2% of the standard-cell area | 1,496 cells (1,300 logic, flops, clock gates, delay cells and ties, 196 diodes), 18,224 um2: 2.00% of the standard cells at placement, 1.72% in the final layout | none | `runs/final11/area_by_class.txt`, c92cfd2 |
+| Tie cells | shared, at most 8 pins within 40 um each | 1,740 tie cells with the spares' own, largest fanout 8, farthest pin 35.0 um | met | `runs/final11`, c92cfd2 |
+| Metal-only trial with an antenna repair | `frozen`, its fault, equivalence, bench, timing, antennas, LVS, DRC | a spare flop, buffer, inverter and two diodes used on a copy of the released database: 15 checks pass, setup +0.334 ns, hold +0.069 ns; the stage stops on the list without diodes | met | `runs/metal_trial_1_4.rst`, the released database with 5ec7bde |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20, 3 survivors listed below | 2 and 5 | `runs/final11`, c92cfd2 |
+| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 items | met | `runs/final11`, c92cfd2 |
+| Line and branch coverage | 90% | 100% and 100%, three written exclusions | 10 points | `runs/final11`, c92cfd2 |
 
 The standard cells are counted on the final database: every instance that
 is not a macro, a pad-ring cell, a filler or an antenna diode; the spare
@@ -208,57 +220,51 @@ logic cells count, the spare diodes do not.
 ## Status
 
 Closed:
+- Release 1.4's release build (`runs/final11/record.rst`): one uninterrupted `make signoff RUN=final11 SIGNOFF_FLAGS=--record THREADS=8` of c92cfd2 from an empty build in a fresh checkout passes every own check and ends in SIGNOFF PASS (29 passed), with `power_mw` 89.43 (goal at most 93.8), `clock_power_mw` 16.36 (at most 17.0), setup +0.334 ns (at least +0.19) and every other target met. Review findings P1, P2, P4 and P5 are met (`doc/design_review.rst`).
+- Metal-only trial with an antenna repair on the released database (review finding T9, `runs/metal_trial_1_4.rst`): the stage stops on a touched net over the antenna rule and names it (`make eco-metal-antenna-bad`, which fails when given the repaired list), and the repair by two listed spare diodes passes the trial configuration's 15 checks.
 - Specification, interface, design notes, the skew schedule, the integration notes and the review table (`doc/`), with the register map, the spare-cell plan, the tie-cell plan and the metal-only ECO procedure of release 1.3. RTL freeze is declared at commit 6030c18. Two changes followed, the revision register in release 1.3 (d3c9a84) and BASE 0x02 for release 1.4 (c967ea5), with their reasons in `runs/revision_register.rst`.
 - Full-size RTL of every unit, with bit-exact Python models (`model/`) and unit benches (`tests/unit/`).
 - Top-level testbench: twelve runs pass on the RTL, and on the synthesized and final netlists, including the reset sweeps across the SPI handshake (through the data bits of a read) and the ring commit, and REVISION read after every reset, written and read back unchanged.
 - Synthesis, scan (four chains of 2,096 to 2,106 flops), pad ring, floorplan on the held outline, power grid, placement with shared ties and spare cells, the clock tree with the skew schedule, routing, the ECO rounds, the setup ECO stage, fill, seal ring, bond pads and GDS, all by `make`.
-- The chip select: its sck copy is bounded into the three `smp_clk` synchronizer pins at 20 ns from the sck edge (`flow/constraints/func.sdc`), and `signoff run` times it (`constrained` 19 of 19 in closure runs 6, 7 and 8). `signoff/pending` holds no row.
+- The chip select: its sck copy is bounded into the three `smp_clk` synchronizer pins at 20 ns from the sck edge (`flow/constraints/func.sdc`), and `signoff run` times it (`constrained` 19 of 19 in closure runs 6, 7 and 8 and in the release build of release 1.4). `signoff/pending` holds no row.
 - The ECO rounds see every change that a round made to the netlist and stand on a round that changed nothing, or whose repair only swapped pins (its leaf lifts all under the smallest delay cell); a round reroutes only the nets of pins that moved (`runs/eco_settle.rst`, `make eco-settle-bad`). `make signoff` refuses to start without a new `RUN`.
-- Own checks, each seen to fail on a bad input and all run by `make signoff`: floorplan and scan targets (spares left out by name and counted), the held outline, the tie, spare and revision-pair check after every stage (lost and moved revision bits, an overloaded tie, a pin out of reach and a tied pin on a rail must fail it), four-state reset simulation, the queue proof, scan shift through every chain of the final netlist, clock report at three corners, hold-buffer budget with the core utilization, TopMetal2 spacing, and the closing check of the setup ECO stage. All pass in closure run 8.
+- Own checks, each seen to fail on a bad input and all run by `make signoff`: floorplan and scan targets (spares left out by name and counted), the held outline, the tie, spare and revision-pair check after every stage (lost and moved revision bits, an overloaded tie, a pin out of reach and a tied pin on a rail must fail it), four-state reset simulation, the queue proof, scan shift through every chain of the final netlist, clock report at three corners, hold-buffer budget with the core utilization, TopMetal2 spacing, and the closing check of the setup ECO stage. All pass in the release build of release 1.4 (`runs/final11`).
 - Second metal-only trial, with spares (review finding T2, `runs/metal_trial_spares.rst`, `make eco-metal-trial-clone`): on a copy of the release 1.3 database a spare flop takes a copy of an FFT register on its `smp_clk` leaf and drives one of its loads through a spare buffer, with a spare inverter holding its reset and a spare diode on the new net. The stage routed 8 nets with no marker and no antenna violation, the tie check found the 4 used spares named by the list, our clock report met every limit at three corners, and the trial configuration's sign-off passed `frozen` with its fault, equivalence, the bench on both netlists, timing in both modes at three corners, antennas, LVS and DRC with the extra rules (15 checks). The configuration gained the release's pad and clock-offset tables for it.
 - Metal-only ECO stage with its bad cases (`make eco-metal-bad`: a list that would move or add a cell, and an input whose cells moved, stop it). The tie check fails on a used spare that no change list names (review finding T4; bad case in `make check-ties-bad`, run in CI on the placement of main's RTL) and its trial (`make eco-metal-trial`) on a copy of the release 1.3 database.
 - Hand-off views: `make views` writes the netlist, GDS, abstract LEF, SPEF and a Liberty model at each corner, and the SDC of each mode, and checks that the views time as the database does.
-- Groundwork for release 1.4. Release 1.3's 98.7 mW by unit, by cell class and by workload activity on the final netlist, with the changes the figures support and their estimated savings (`runs/power_1_3/record.rst`, `make power-breakdown`). The cause of the clock tree's growth in release 1.3 (`runs/tree_growth_1_3/record.rst`, `make tree-growth`). None of the changes is made.
+- Groundwork for release 1.4. Release 1.3's 98.7 mW by unit, by cell class and by workload activity on the final netlist, with the changes the figures support and their estimated savings (`runs/power_1_3/record.rst`, `make power-breakdown`). The cause of the clock tree's growth in release 1.3 (`runs/tree_growth_1_3/record.rst`, `make tree-growth`). Release 1.4 made the changes.
 - The setup ECO stage touches its database (84c67b3), so a kept input no longer carries the input's date and make no longer runs the stage again in each sub-make of `make signoff`. On a copy of closure run 8's build, a second `make signoff` in the same build ran no stage (`runs/stage_dates.rst`).
 - CI (`.ci/run`, `make ci`) runs in about 15 to 22 minutes: 9 min 15 s for `.ci/run` on commit 25121ac with an empty HOME and build folder on 4 threads (10 min 40 s on bde59cf and 10 min 31 s on af80c47 beside one 8-thread build, 21 min 46 s on 2e6500f beside two); later commits change only run records, documents and the README. It now also proves the gated units against release 1.3 (`make formal-gates`, the record writer's miter) and runs the gate proofs' bad cases.
 
 Open:
-- Release 1.4 is not signed off and has no release run. Its release build
-  (b54708f, `runs/final10/record.rst`) stopped in ECO round 3, after round
-  2 had hung the rec_clk phase on a weak levelling buffer far from it
-  (fixed in c023fd4) and round 3's hold pass had stopped on an output port
-  (fixed in bd4c43f). The closure build of c023fd4 continues from the
-  second build's routed database and is not a release run. bd4c43f has
-  not been through a build. A release run of main from an empty build is
-  the next step.
-- The closure build's figures are not a release's: it continued from the
-  routed database of b54708f's second build, under c023fd4. Setup reads
-  +0.160 ns on the flow's own extraction and +0.334 ns in sign-off.
 - Review finding P3 is not met. With the gates split by region, two clock
   nets still go round a macro at the 40 um gap between state bank B and
   the record buffer at global route (137 sinks 0.27 ns late), and the
   router let three to seven clock nets through the gap in different trials
   (`runs/tree_region_1_4/record.rst`). Reserving the gap's Metal4 and
-  TopMetal1 tracks for clock nets was not tried.
-- ECO round 1 of b54708f read -1.035 ns of setup on extracted wires (the
-  enable of a queue entry's clock gate), worse than release 1.3's
-  -0.725 ns. Round 2's worst path ran through a `sg13g2_buf_1` fanout
-  buffer of round 1 (1.17 ns) into registers behind a gate copy on the
-  gates' tap whose clock came 0.58 ns before the launch.
-- The power breakdown of release 1.4 (`runs/power_1_4/record.rst`) is of
-  the closure build, not of a release run.
+  TopMetal1 tracks for clock nets was not tried. The release build meets
+  the insertion limit with 135 ps to spare all the same.
+- ECO rounds 2 and 3 read about -1 ns of setup on their own extraction
+  after the round before had repaired to a positive slack. The worst path
+  runs through fanout buffers of the round before (a `sg13g2_buf_1` of
+  1.2 ns) into registers behind a gate copy on the gates' tap whose clock
+  comes 0.5 ns before the launch. The rounds converge in four, and the
+  setup ECO stage leaves +0.160 ns on the flow's own extraction.
 - Setup after the tree stage is thinner than in release 1.3 on the
   tracker queue's cone: the placer spread that cone (9.11 against 6.04 ns
   of arrival on one path at placement), for a reason not found.
-- Two builds were compared through the routed database only; the ECO
-  rounds, the setup ECO stage and the final database of two builds are not
-  compared. The two global-route databases differ in bytes but not in any
-  instance, for a reason not found.
+- The global-route databases of two builds differ in bytes but not in any
+  instance, and so do the GDS files of the release and closure builds,
+  which are written from the same final database; we did not find which
+  part differs.
 - The ECO rule that lets a round stand when its repair only swaps pins
   leaves that swap's setup gain to the setup ECO stage.
-- Review finding T9: the metal-only stage's stop on an antenna violation
-  and its repair by a listed spare diode have not been exercised; the
-  stage has not been run with the new spare types on a routed database.
+- The metal-only trial's antenna margins are thin (the violations were 11
+  to 16% over the rule), and which nets break depends on the whole set
+  routed together, so a change list is judged only by the stage's run on
+  that list. The trial's copy flop is not a scan flop.
+- Release 1.3's trial list `clone_flop.eco` holds release 1.3's names;
+  `clone_flop_1_4.eco` went through the stage and the tie check only.
 - The cell count is 1.8 times the planned 32,000, mostly in the tracker, whose per-tone state follows from the accumulator widths that the Doppler rates require.
 - Three mutant survivors remain in the draw of the gated RTL (53f385f), two of them known from release 1.3 under other numbers. Bit 3 of the tracker update's low frequency operand stuck at 0 (13, `rsr_tracker_update`) is new and lies in the datapath, not in the gating: it moves the frequency by 8 in 2^64 cycles per sample, far below what the records resolve in any run, so the sign-off bench does not see it. The update unit bench compares every state bit with the model and fails on it (`make unit-survivor13-bad`, part of `make unit`), but sign-off draws its verdicts from the benches of the top alone and still counts 13 as a survivor. Bit 27 of the frame time stuck at 0 (8, numbered 11 in release 1.3, `rsr_pfb`) shows only after 2^27 samples without a marker, 1.34 s at 100 MHz, which would take over 20 minutes of simulation. The specification says what the time does without markers, but nothing presets the counter, so no bench run gets there. The write enable of queue entry 0 stuck at 1 (95, `rsr_tracker_queue`) overwrites only a free entry, or the head on the edge that pops it. `tests/formal/queue_overwrite` proves on the tracker by k-induction (sby, smtbmc with z3) that an entry written without an accepted push is never read while it holds a sample, and the proof fails on a tracker that lets a full queue wait (`make formal-queue`). Sign-off still counts 95 as a survivor.
 - The static drop treats the pad ring's rails as ideal: the pads are black boxes to the analysis, so the sources are the 38 VDD and 41 VSS straps that reach the pad ring (`scripts/supply_feeds.tcl`).
