@@ -178,12 +178,32 @@ coverage held 100% of lines and branches. ``make signoff`` wrote
 ``doc/skew_schedule_built.inc``, ``doc/pad_ring.inc`` and
 ``hold_buffers.txt`` from this layout.
 
-Not run here
-------------
+Release run
+-----------
 
-The release run (``signoff run --release``) follows on the commit that
-adds this record. The power breakdown by class and the tree's cells by
-origin were made on the closure build's final database, which is the same
-file as this build's (``runs/power_1_4``). The metal-only trial with the
-antenna repair ran on a copy of that same database
+``signoff run --release`` refuses ``--record``, so it ran after the record
+run, on commit ad627df, which adds this record's first form, the recorded
+figures and the generated tables and changes none of the flow's inputs. It
+ran in the same checkout and build, with its own output folder
+(``build/signoff/release``) and nothing rebuilt, from 20:44 to 21:00::
+
+   PASS  drc          3 of 3 items passed, 926 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          26 of 26 items passed, 954 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS donegal_rsr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every recorded figure equals the record run's (``record`` 20 of 20). The
+record run's DRC ran the kit's extra rules as well, with no marker. This
+layout is named release 1.4 (commit ad627df, RTL and flow of c92cfd2).
+
+Other records of this build
+---------------------------
+
+The tree's cells by origin (``tree_cells.txt``) and the area by class
+(``area_by_class.txt``) were read from this build's databases after the
+run. The power breakdown by class was made on the closure build's final
+database, which is the same file as this build's (``runs/power_1_4``), and
+so was the metal-only trial with the antenna repair
 (``runs/metal_trial_1_4.rst``).

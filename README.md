@@ -28,12 +28,15 @@ checkout (`runs/final11/record.rst`), passed every own check and ended in
 `SIGNOFF PASS donegal_rsr: 29 passed; not applicable: frozen, rebuilt,
 levels, faults, record` in 2 hours 47 minutes. Its figures are in
 `runs/signoff.csv`: 89.43 mW, 16.36 mW of it in the clock group, +0.334 ns
-of setup and +0.069 ns of hold. Every saved database of this build, from
+of setup and +0.069 ns of hold. Its release run, `signoff run --release` on
+commit ad627df (which records the build and changes none of the flow's
+inputs) in the same checkout and build, ends in `SIGNOFF PASS donegal_rsr:
+30 passed; not applicable: frozen, rebuilt, levels, faults`, record 20 of
+20. **Release 1.4 is signed off as commit ad627df** (RTL and flow of
+c92cfd2, BASE 0x02). Every saved database of this build, from
 synthesis to the final one, is the same file as that of the closure build
 of c023fd4 (`runs/final10/record.rst`), except the global-route database,
-which differs in bytes but in no instance. The release run
-(`signoff run --release` on the commit that records the build) is next.
-Its final layout is `runs/final11/layout.png` (registers by unit). Every
+which differs in bytes but in no instance. Its final layout is `runs/final11/layout.png` (registers by unit). Every
 figure in the sections below the next table is release 1.3's.
 
 | Target of release 1.4 | Release 1.3 | Release 1.4 |
@@ -220,7 +223,7 @@ logic cells count, the spare diodes do not.
 ## Status
 
 Closed:
-- Release 1.4's release build (`runs/final11/record.rst`): one uninterrupted `make signoff RUN=final11 SIGNOFF_FLAGS=--record THREADS=8` of c92cfd2 from an empty build in a fresh checkout passes every own check and ends in SIGNOFF PASS (29 passed), with `power_mw` 89.43 (goal at most 93.8), `clock_power_mw` 16.36 (at most 17.0), setup +0.334 ns (at least +0.19) and every other target met. Review findings P1, P2, P4 and P5 are met (`doc/design_review.rst`).
+- Release 1.4, signed off as ad627df (`runs/final11/record.rst`): one uninterrupted `make signoff RUN=final11 SIGNOFF_FLAGS=--record THREADS=8` of c92cfd2 from an empty build in a fresh checkout passes every own check and ends in SIGNOFF PASS (29 passed), and its release run on ad627df in the same build ends in SIGNOFF PASS (30 passed, record 20 of 20), with `power_mw` 89.43 (goal at most 93.8), `clock_power_mw` 16.36 (at most 17.0), setup +0.334 ns (at least +0.19) and every other target met. Review findings P1, P2, P4 and P5 are met (`doc/design_review.rst`).
 - Metal-only trial with an antenna repair on the released database (review finding T9, `runs/metal_trial_1_4.rst`): the stage stops on a touched net over the antenna rule and names it (`make eco-metal-antenna-bad`, which fails when given the repaired list), and the repair by two listed spare diodes passes the trial configuration's 15 checks.
 - Specification, interface, design notes, the skew schedule, the integration notes and the review table (`doc/`), with the register map, the spare-cell plan, the tie-cell plan and the metal-only ECO procedure of release 1.3. RTL freeze is declared at commit 6030c18. Two changes followed, the revision register in release 1.3 (d3c9a84) and BASE 0x02 for release 1.4 (c967ea5), with their reasons in `runs/revision_register.rst`.
 - Full-size RTL of every unit, with bit-exact Python models (`model/`) and unit benches (`tests/unit/`).
@@ -234,7 +237,7 @@ Closed:
 - Hand-off views: `make views` writes the netlist, GDS, abstract LEF, SPEF and a Liberty model at each corner, and the SDC of each mode, and checks that the views time as the database does.
 - Groundwork for release 1.4. Release 1.3's 98.7 mW by unit, by cell class and by workload activity on the final netlist, with the changes the figures support and their estimated savings (`runs/power_1_3/record.rst`, `make power-breakdown`). The cause of the clock tree's growth in release 1.3 (`runs/tree_growth_1_3/record.rst`, `make tree-growth`). Release 1.4 made the changes.
 - The setup ECO stage touches its database (84c67b3), so a kept input no longer carries the input's date and make no longer runs the stage again in each sub-make of `make signoff`. On a copy of closure run 8's build, a second `make signoff` in the same build ran no stage (`runs/stage_dates.rst`).
-- CI (`.ci/run`, `make ci`) runs in about 15 to 22 minutes: 9 min 15 s for `.ci/run` on commit 25121ac with an empty HOME and build folder on 4 threads (10 min 40 s on bde59cf and 10 min 31 s on af80c47 beside one 8-thread build, 21 min 46 s on 2e6500f beside two); later commits change only run records, documents and the README. It now also proves the gated units against release 1.3 (`make formal-gates`, the record writer's miter) and runs the gate proofs' bad cases.
+- CI (`.ci/run`, `make ci`) runs in about 15 to 22 minutes: 9 min 44 s for `.ci/run` on commit ef2231c with an empty HOME and build folder on 4 threads, beside the release run (9 min 15 s on 25121ac, 10 min 40 s on bde59cf and 10 min 31 s on af80c47 beside one 8-thread build, 21 min 46 s on 2e6500f beside two); later commits change only run records, documents and the README. It now also proves the gated units against release 1.3 (`make formal-gates`, the record writer's miter) and runs the gate proofs' bad cases.
 
 Open:
 - Review finding P3 is not met. With the gates split by region, two clock
