@@ -36,8 +36,9 @@ inputs) in the same checkout and build, ends in `SIGNOFF PASS donegal_rsr:
 c92cfd2, BASE 0x02). Every saved database of this build, from
 synthesis to the final one, is the same file as that of the closure build
 of c023fd4 (`runs/final10/record.rst`), except the global-route database,
-which differs in bytes but in no instance. Its final layout is `runs/final11/layout.png` (registers by unit). Every
-figure in the sections below the next table is release 1.3's.
+which differs in bytes but in no instance. Its final layout is `runs/final11/layout.png` (registers by unit). The
+section Targets and results holds the release build's figures against the
+specification; the list of what release 1.3 brought keeps release 1.3's.
 
 | Target of release 1.4 | Release 1.3 | Release 1.4 |
 |---|---|---|
