@@ -8,7 +8,11 @@ func mode, the activity of the bench's ``+test=workload`` run on the final
 netlist from 149888.5 to 395648.5 ns. The tables in this folder come from
 ``make power-breakdown`` on that build's final database and the sign-off
 run that we started on it with an output folder of its own. That build is
-not a release run.
+not a release run, but the release build of c92cfd2 (``runs/final11``)
+wrote the same final database. ``make power-breakdown
+POWER_BUILD=<release build> POWER_RUN=power_1_4`` on the release build and
+its record run wrote every table again unchanged, and added the SRAM port
+table (``sram_ports.txt``), which equals release 1.3's.
 
 .. list-table:: By class (``power_by_class.txt``)
    :header-rows: 1
