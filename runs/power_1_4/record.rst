@@ -10,8 +10,8 @@ netlist from 149888.5 to 395648.5 ns. The tables in this folder come from
 run that we started on it with an output folder of its own. That build is
 not a release run, but the release build of c92cfd2 (``runs/final11``)
 wrote the same final database. ``make power-breakdown
-POWER_BUILD=<release build> POWER_RUN=power_1_4`` on the release build and
-its record run wrote every table again unchanged, and added the SRAM port
+POWER_RUN=power_1_4``, with ``POWER_BUILD`` naming the release build's
+folder and so its record run, wrote every table again unchanged, and added the SRAM port
 table (``sram_ports.txt``), which equals release 1.3's.
 
 .. list-table:: By class (``power_by_class.txt``)
