@@ -446,7 +446,10 @@ Findings P1 to P5 come from a review, by reading, of the plan for release
        through and 2 round, the latest sink 3.250 ns at global route and
        3.373 ns routed (``runs/tree_region_1_4``); the release build has
        the same tree and meets the insertion limit at 3.365 ns
-       (``runs/final11``)
+       (``runs/final11``); a budget of three on its placement sent none
+       round and cut the ECO's lifts from 1,222 to 268, but missed the banks
+       group by 31 ps and read setup at +0.18996 ns, and is not taken
+       (``runs/gap_budget_trial.rst``)
    * - P4
      - A target of 200 ECO leaf-lift cells is out of reach by the named
        means and does not count the tree stage's own levelling cells.

@@ -449,6 +449,28 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - not counted
      - ``final10/record.rst``
+   * - release build of release 1.4 (``final11``), signed off as ad627df
+     - c92cfd2
+     - sign-off and release run, SIGNOFF PASS
+     - +0.334 (sign-off)
+     - 0
+     - +0.069 (sign-off, shift, fast)
+     - 0 (global route)
+     - 0 markers
+     - 3.86
+     - 59,107
+     - ``final11/record.rst``
+   * - gap budget of three on the release's placement
+     - d4b7197 with ``set gap_budget 3``
+     - final database, sign-off's bench, power and timing
+     - +0.039 after the tree, -0.770 (ECO round 1), +0.190 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 0 (global route)
+     - not run
+     - 3.86
+     - not counted
+     - ``gap_budget_trial.rst``
 
 The rec_clk figures are the nine DDR recorder outputs, which cannot be judged
 before the clock tree: with ideal clocks the forwarded clock has no latency,

@@ -245,9 +245,14 @@ Open:
   nets still go round a macro at the 40 um gap between state bank B and
   the record buffer at global route (137 sinks 0.27 ns late), and the
   router let three to seven clock nets through the gap in different trials
-  (`runs/tree_region_1_4/record.rst`). Reserving the gap's Metal4 and
-  TopMetal1 tracks for clock nets was not tried. The release build meets
-  the insertion limit with 135 ps to spare all the same.
+  (`runs/tree_region_1_4/record.rst`). The release build meets the
+  insertion limit with 135 ps to spare all the same. A trial with a gap
+  budget of three on the release's placement (`runs/gap_budget_trial.rst`)
+  sent no clock net round a macro, and after routing its ECO lifted 268
+  leaves against 1,222 and its clock group drew 15.32 mW against 16.36 mW.
+  But its banks group came 181 ps after its target (limit 150 ps), and
+  its setup read +0.18996 ns, so main keeps the budget of five. Reserving
+  the gap's Metal4 and TopMetal1 tracks for clock nets was not tried.
 - ECO rounds 2 and 3 read about -1 ns of setup on their own extraction
   after the round before had repaired to a positive slack. The worst path
   runs through fanout buffers of the round before (a `sg13g2_buf_1` of
