@@ -238,7 +238,7 @@ Closed:
 - Hand-off views: `make views` writes the netlist, GDS, abstract LEF, SPEF and a Liberty model at each corner, and the SDC of each mode, and checks that the views time as the database does.
 - Groundwork for release 1.4. Release 1.3's 98.7 mW by unit, by cell class and by workload activity on the final netlist, with the changes the figures support and their estimated savings (`runs/power_1_3/record.rst`, `make power-breakdown`). The cause of the clock tree's growth in release 1.3 (`runs/tree_growth_1_3/record.rst`, `make tree-growth`). Release 1.4 made the changes.
 - The setup ECO stage touches its database (84c67b3), so a kept input no longer carries the input's date and make no longer runs the stage again in each sub-make of `make signoff`. On a copy of closure run 8's build, a second `make signoff` in the same build ran no stage (`runs/stage_dates.rst`).
-- CI (`.ci/run`, `make ci`) runs in about 15 to 22 minutes: 9 min 44 s for `.ci/run` on commit ef2231c with an empty HOME and build folder on 4 threads, beside the release run (9 min 15 s on 25121ac, 10 min 40 s on bde59cf and 10 min 31 s on af80c47 beside one 8-thread build, 21 min 46 s on 2e6500f beside two); later commits change only run records, documents and the README. It now also proves the gated units against release 1.3 (`make formal-gates`, the record writer's miter) and runs the gate proofs' bad cases.
+- CI (`.ci/run`, `make ci`) runs in about 15 to 22 minutes: 9 min 35 s for `.ci/run` on commit 7f322f6 with an empty HOME and build folder on 4 threads (9 min 44 s on ef2231c beside the release run, 9 min 15 s on 25121ac, 10 min 40 s on bde59cf and 10 min 31 s on af80c47 beside one 8-thread build, 21 min 46 s on 2e6500f beside two); later commits change only run records, documents and the README. It now also proves the gated units against release 1.3 (`make formal-gates`, the record writer's miter) and runs the gate proofs' bad cases.
 
 Open:
 - Review finding P3 is not met. With the gates split by region, two clock
