@@ -131,7 +131,7 @@ unit-survivor13-bad:
 # CI
 # The bench, coverage, mutants and the flow through placement, with the
 # constraints held to the locked limits on the placed database.
-ci: unit place check-floorplan check-floorplan-bad xprop-rtl xprop-bad formal-queue formal-gates formal-gates-bad formal-writer-gates formal-tracker-gates-bad eco-ready eco-metal-patch
+ci: unit place check-floorplan check-floorplan-bad xprop-rtl xprop-bad formal-queue formal-gates formal-gates-bad formal-writer-gates formal-tracker-gates-bad eco-ready eco-metal-patch metal1-bench
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb --out build/signoff/early
 
@@ -155,6 +155,10 @@ signoff: gds views
 	$(MAKE) scan-shift SCAN_DB=$(BUILD)/8_final.odb || status=1; \
 	$(MAKE) handoff-docs RUN=$(RUN) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/donegal_rsr || status=1; \
+	$(MAKE) metal1-bench metal1-synth metal1-start-bad metal1 || exit 1; \
+	$(MAKE) -k metal1-checks metal1-views || status=1; \
+	$(MAKE) spares SPARE_DB=$(BUILD)/metal1/8_final.odb || status=1; \
+	$(MAKE) metal1-signoff || status=1; \
 	exit $$status
 
 # Clock tree, routing and finishing
@@ -163,6 +167,7 @@ include flow/own.mk
 include flow/handoff.mk
 include flow/eco_ready.mk
 include flow/eco_metal.mk
+include flow/metal1.mk
 include flow/power.mk
 include flow/tree_growth.mk
 include flow/formal.mk

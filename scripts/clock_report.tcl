@@ -146,6 +146,44 @@ puts [format "%-22s %6d %8.3f %8.3f %8.3f %8.3f %s" "smp_clk and out_clk" [lleng
   $minimum $mean $maximum $skew [judge [expr {$skew <= $skew_limit}]]]
 puts "Limits: insertion $insertion_limit ns, skew $skew_limit ns"
 
+# ADDED SINKS
+# A register that a metal revision hangs on the tree (CLOCK_SINKS) must sit
+# on a leaf that carries neither scheduled sinks nor clock gates, be driven
+# from the smp_clk pad through buffers alone, and arrive inside the window
+# of the other unscheduled smp_clk sinks.
+if {[info exists ::env(CLOCK_SINKS)] && [string trim $::env(CLOCK_SINKS)] ne ""} {
+  set named [get_pins $::env(CLOCK_SINKS)]
+  set root [get_full_name [get_cells -of_objects [pad_core_pin [get_ports smp_clk]]]]
+  set others {}
+  foreach pin [all_registers -rise_clock smp_clk -clock_pins] {
+    if {[lsearch -exact $scheduled $pin] >= 0 || [is_gate $pin] || [lsearch -exact $named $pin] >= 0} { continue }
+    set arrival [clock_arrival $pin smp_clk rise]
+    if {$arrival ne ""} { lappend others $arrival }
+  }
+  lassign [stats $others] low mean high
+  puts ""
+  foreach pin $named {
+    set arrival [clock_arrival $pin smp_clk rise]
+    set leaf [get_nets -of_objects $pin]
+    set on_leaf 0
+    set scheduled_here 0
+    set gates_here 0
+    foreach load [get_pins -of_objects $leaf -filter "direction == input"] {
+      incr on_leaf
+      if {[lsearch -exact $scheduled $load] >= 0} { incr scheduled_here }
+      if {[is_gate $load]} { incr gates_here }
+    }
+    set driver [get_full_name [trace_driver $pin]]
+    if {$arrival eq ""} {
+      puts "Added sink [get_full_name $pin]: no smp_clk arrival [judge 0]"
+      continue
+    }
+    set ok [expr {$scheduled_here == 0 && $gates_here == 0 && $driver eq $root && $arrival >= $low && $arrival <= $high}]
+    puts [format "Added sink %s on %s (%d sinks, %d scheduled, %d gates, root %s): arrival %.3f ns, window %.3f to %.3f ns %s" \
+      [get_full_name $pin] [get_full_name $leaf] $on_leaf $scheduled_here $gates_here $driver $arrival $low $high [judge $ok]]
+  }
+}
+
 # SKEW SCHEDULE
 # The offset counts from the mean arrival of the same smp_clk edge at the
 # unscheduled smp_clk sinks.

@@ -65,7 +65,16 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--top", default="donegal_rsr")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--grown", type=int, action="append", default=[],
+                        help="chain that a metal revision lengthens by one rising-edge flop over the listing")
+    parser.add_argument("--capture", help="FLOP:CHAIN, a flop whose captured value must shift out of that chain")
     args = parser.parse_args()
+    capture = None
+    if args.capture:
+        match = re.fullmatch(r"(\w+):(\d+)", args.capture)
+        if not match:
+            fail(f"--capture takes FLOP:CHAIN, not {args.capture}")
+        capture = (match[1], int(match[2]))
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -115,6 +124,7 @@ def main():
     command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--Mdir", str(build),
                "--top-module", "scan_shift_tb", f"-DDESIGN_TOP={args.top}",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD",
+               *([f"-DCAPTURE_FLOP=dut.{capture[0]}.Q"] if capture else []),
                str(cells), str(shells), str(ROOT / "tests/own/sg13g2_slgcp_1.sv"), str(netlist),
                str(ROOT / "tests/own/scan_shift_tb.sv")]
     run(command, work / "build.log")
@@ -124,6 +134,12 @@ def main():
     # Spare cells are left out by name, and every other flop must be a scan
     # flop.
     lengths = expected_lengths(args.chains)
+    for chain in args.grown:
+        if chain not in lengths:
+            fail(f"--grown names chain {chain}, which the listing does not have")
+        flops, delay = lengths[chain]
+        lengths[chain] = (flops, delay + 1)
+        print(f"chain {chain} must shift one cycle longer than its listing, {delay + 1} cycles")
     listed = sum(flops for flops, _ in lengths.values())
     cells = re.findall(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\(", netlist.read_text(), re.M)
     spares = [(master, name) for master, name in cells if name.lstrip("\\").startswith("spare_")]
@@ -138,7 +154,8 @@ def main():
     cycles = max(delay for _, delay in lengths.values()) + PATTERN_BITS
     log = work / "shift.log"
     with open(log, "w") as out:
-        result = subprocess.run([str(build / "Vscan_shift_tb"), f"+cycles={cycles}"],
+        result = subprocess.run([str(build / "Vscan_shift_tb"), f"+cycles={cycles}",
+                                 *([f"+capture_chain={capture[1]}"] if capture else [])],
                                 stdout=out, stderr=subprocess.STDOUT)
     text = log.read_text()
     seen = {int(k): int(d) for k, d in re.findall(r"^chain (\d+) length (\d+)$", text, re.M)}
@@ -164,6 +181,10 @@ def main():
         elif shifted != delay:
             print(f"ERROR chain {chain} shifts over {shifted} cycles, the listing gives {delay}")
             failures += 1
+    if capture:
+        reads = re.findall(r"^capture chain \d+: .*$", text, re.M)
+        print(reads[0] if reads else f"ERROR no capture of {capture[0]} was read out")
+        failures += 0 if reads else 1
     if failures:
         fail(f"{failures} problems in {cycles} shift cycles, see {log}")
     print(f"PASS scan-shift: {CHAINS} chains of {args.top} shift the pattern over their listed lengths in {cycles} cycles")

@@ -97,6 +97,82 @@ module scan_shift_tb;
     return -1;
   endfunction
 
+
+`ifdef CAPTURE_FLOP
+  // CAPTURE AND SHIFT
+  // A flop added by a metal revision (CAPTURE_FLOP, its Q pin) must hold a
+  // 1 from the chain, keep it through one capture edge with scan_en low, and
+  // show it at scan_out after as many cycles as the shift out takes. Its
+  // place in the chain is found from its own Q, not from the listing.
+  localparam int HUNT = 64;                 // shift cycles allowed to bring a 1 into the flop
+
+  task automatic capture_and_shift(inout int failures);
+    int chain;
+    int hunted;
+    int delay;
+    logic captured;
+    logic held [];
+    logic [CHAINS-1:0] shifted [];
+
+    if (!$value$plusargs("capture_chain=%d", chain)) begin
+      $display("ERROR give +capture_chain= with the chain of the captured flop");
+      failures++;
+      return;
+    end
+    hunted = 0;
+    while (`CAPTURE_FLOP !== 1'b1 && hunted < HUNT) begin
+      @(posedge smp_clk);
+      #(SHIFT_PERIOD / 4.0);
+      scan_in = 4'b1111;
+      hunted++;
+    end
+    if (`CAPTURE_FLOP !== 1'b1) begin
+      $display("ERROR the captured flop holds no 1 after %0d more shift cycles", HUNT);
+      failures++;
+      return;
+    end
+
+    @(negedge smp_clk);
+    scan_en = 1'b0;
+    @(posedge smp_clk);
+    #(SHIFT_PERIOD / 4.0);
+    captured = `CAPTURE_FLOP;
+    scan_en = 1'b1;
+    scan_in = 4'b0000;
+
+    held = new[cycles];
+    shifted = new[cycles];
+    for (int c = 0; c < cycles; c++) begin
+      held[c] = `CAPTURE_FLOP;
+      #(SHIFT_PERIOD * 5.0 / 8.0);
+      shifted[c] = scan_out;
+      @(posedge smp_clk);
+      #(SHIFT_PERIOD / 4.0);
+    end
+
+    delay = -1;
+    for (int d = 0; d < cycles - MIN_OVERLAP && delay < 0; d++) begin
+      bit match = 1'b1;
+      for (int c = 0; c + d < cycles && match; c++) begin
+        match = shifted[c + d][chain] === held[c];
+      end
+      if (match) begin
+        delay = d;
+      end
+    end
+    if (delay < 0) begin
+      $display("ERROR chain %0d: scan_out never repeats the captured flop", chain);
+      failures++;
+    end else if (captured !== 1'b1 || shifted[delay][chain] !== 1'b1) begin
+      $display("ERROR chain %0d: the flop captured %b and scan_out shows %b after %0d cycles", chain, captured,
+               shifted[delay][chain], delay);
+      failures++;
+    end else begin
+      $display("capture chain %0d: the flop captured 1 and scan_out shows it after %0d cycles", chain, delay);
+    end
+  endtask
+`endif
+
   // SHIFT
   // scan_in changes a quarter period after the rising edge and scan_out is
   // read an eighth of a period before the next one, after the falling edge
@@ -131,6 +207,10 @@ module scan_shift_tb;
         $display("chain %0d length %0d", k, length);
       end
     end
+
+`ifdef CAPTURE_FLOP
+    capture_and_shift(failures);
+`endif
 
     if (failures == 0) begin
       $display("PASS %0d chains shifted for %0d cycles", CHAINS, cycles);
