@@ -13,7 +13,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH_SCRIPTS := $(sort $(wildcard flow/synth*.tcl))
 CONSTRAINTS := $(sort $(wildcard flow/constraints/*))
 
-.PHONY: synth floorplan pdn place pictures record check-floorplan check-floorplan-bad unit unit-survivor13-bad ci signoff FORCE
+.PHONY: synth floorplan pdn place pictures record check-floorplan check-floorplan-bad unit unit-survivor13-bad ci signoff signoff-release signoff-metal1 FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -26,8 +26,8 @@ place: $(BUILD)/4_place.odb
 # change, so a stage reruns on new content and never on a new date alone.
 define stamp
 	@mkdir -p $(STAMPS)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 $(STAMPS)/synth: $(RTL) $(SYNTH_SCRIPTS) FORCE
@@ -140,6 +140,10 @@ ci: unit place check-floorplan check-floorplan-bad xprop-rtl xprop-bad formal-qu
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, and
 # RUN names the folder under runs/ that takes the hand-off reports.
 # Every check runs, and the target fails at the end if any of them failed.
+# Release 1.4 and metal revision 1 are checked and signed off side by side,
+# since both only read the release's final database. A stamp is written
+# through a file of the writing shell's own, so that the two never rewrite
+# one stamp with half of its content.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 ifeq ($(strip $(RUN)),)
 $(error make signoff writes its hand-off reports into runs/RUN: name a new run, for example make signoff RUN=final6)
@@ -149,12 +153,19 @@ $(error runs/$(RUN) holds a committed record: name a new run)
 endif
 endif
 signoff: gds views
+	$(MAKE) -k -j2 signoff-release signoff-metal1
+
+signoff-release:
 	status=0; \
 	$(MAKE) -k back-checks eco-setup-bad eco-settle-bad tree-check tree-check-bad check-floorplan xprop formal-queue formal-tracker-gates eco-ready || status=1; \
 	$(MAKE) check-ties TIE_DB=$(BUILD)/8_final.odb || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(BUILD)/8_final.odb || status=1; \
 	$(MAKE) handoff-docs RUN=$(RUN) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/donegal_rsr || status=1; \
+	exit $$status
+
+signoff-metal1:
+	status=0; \
 	$(MAKE) metal1-bench metal1-synth metal1-start-bad metal1 || exit 1; \
 	$(MAKE) -k metal1-checks metal1-views || status=1; \
 	$(MAKE) spares SPARE_DB=$(BUILD)/metal1/8_final.odb || status=1; \

@@ -74,8 +74,6 @@ $(METAL1_FLOW)/8_final.odb $(METAL1_FLOW)/8_final.gds &: $(STAMPS)/metal1
 	  $(OPENROAD) -log $(METAL1_FLOW)/eco_metal.log flow/eco_metal.tcl
 	CHECK_DB=$(METAL1_FLOW)/8_final.odb SPARES_LISTED=$(METAL1_LIST) \
 	  $(OPENROAD) -log $(METAL1_FLOW)/check_ties.log flow/check_ties.tcl
-	scripts/gds_record_diff.py $(BUILD)/8_final.gds $(METAL1_FLOW)/8_final.gds > $(METAL1_FLOW)/gds_records.txt || true
-	@cat $(METAL1_FLOW)/gds_records.txt
 
 # OWN CHECKS
 # The clock report at three corners with the new flop named, its bad case on

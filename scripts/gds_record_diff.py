@@ -42,7 +42,12 @@ def main():
     others = collections.Counter()
     examples = []
     count = 0
-    for one, two in zip(records(arguments.first), records(arguments.second), strict=True):
+    first = list(records(arguments.first))
+    second = list(records(arguments.second))
+    if len(first) != len(second):
+        others["record count"] += 1
+        examples.append(f"{len(first)} records against {len(second)}")
+    for one, two in zip(first, second):
         count += 1
         offset, kind, body = one
         _, other_kind, other_body = two
