@@ -291,6 +291,16 @@ Tone records carry a flag for a dropped sample, for records lost while the
 record buffer was full, and for the first record after a commit. The drop
 and discard counters can be read over SPI at any time.
 
+REVISION tells the software which silicon it runs on. From METAL 1
+(REVISION 0x0000_0201, release 1.4.1) a poll of STATUS is enough to learn of
+discards: DROPPED is set when any ring buffer has discarded a block since
+the last STATUS read, and the software then reads QDROP0 to QDROP3 to find
+which. Every STATUS read clears the bit, so a driver keeps one place that
+reads STATUS. A STATUS read aborted by ``spi_cs_n`` after its command clears
+DROPPED without delivering it, and after such a frame the software reads the
+QDROPn counts. On METAL 0 silicon the bit reads 0, and the counts must be
+polled.
+
 Recorder bus
 ------------
 
@@ -331,24 +341,26 @@ low, so the pins may be left open on a board without a tester.
      - Shift cycles
    * - 0
      - 2,102
-     - 61
+     - 68
      - 2,101
    * - 1
-     - 2,101
-     - 29
-     - 2,101
+     - 2,102
+     - 35
+     - 2,102
    * - 2
-     - 2,101
-     - 0
-     - 2,101
+     - 2,102, and DROPPED from METAL 1
+     - 25
+     - 2,102, and 2,103 from METAL 1
    * - 3
      - 2,101
-     - 24
+     - 19
      - 2,101
 
 A falling-edge flop and the rising-edge flop after it pass a bit on within
 one cycle, so chain 0 shifts over 2,101 cycles although it holds 2,102
-flops. A full load takes 2,101 cycles, which is 84 us at 25 MHz. The chains
+flops. A full load takes 2,102 cycles (2,103 from METAL 1), which is 84 us
+at 25 MHz. A tester program for METAL 1 puts one more bit into chain 2,
+after ``u_core.u_regs.wait_count[2]_reg``. The chains
 and their lengths are those of the stitch listing of the final layout, and
 the scan shift check of the final netlist shifts a pattern through each of
 them.
@@ -523,6 +535,48 @@ The assembly of the GDS repeats the one in ``flow/finish.tcl``, front-end fill
 included. That fill is on the base layers but exists only in the GDS, not in
 the databases that the frozen check compares, so a metal revision is built
 from the commit of the release it changes.
+
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+Release 1.4.1 is the first function change through this stage. Its change
+list is ``eco/metal_revision_1.eco``, and its RTL, model, bench and case
+data changes are one patch, ``eco/metal_revision_1.patch``, which make
+applies without fuzz to a copy in ``build/metal1/src``. Release 1.4's RTL,
+flow scripts, bench and configuration stay as they are, so ``make`` still
+rebuilds the release 1.4 database first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+   * - ``make metal1-bench``
+     - the patched copy, its bench in sign-off (as in CI) and the unit bench of the writer's discard output
+   * - ``make metal1-synth``
+     - the patched RTL synthesized for equivalence (``build/metal1/1_synth.v``)
+   * - ``make metal1``
+     - the start check, the stage and the tie check, into ``build/flow/metal1/``
+   * - ``make metal1-start-bad``
+     - the start check on a copy with one cell moved, which must fail
+   * - ``make metal1-checks``
+     - the clock report with DROPPED named as an added sink, the timing through every touched pin and net, the hold-buffer and TopMetal2 checks, and the scan shift with chain 2 one flop longer
+   * - ``make metal1-views``
+     - the views of ``make views`` for the new layout. Its LEF and SDCs must equal release 1.4's
+   * - ``make metal1-signoff``
+     - ``signoff run signoff/donegal_rsr_metal1.toml``, with the same limits and a frozen table against the release database
+
+Masks drawn on a rebuild that differs from the released base in one cell
+would miss that cell on the base wafers, while the frozen check, LVS and the
+bench all pass against the rebuild. ``make metal1`` therefore first
+compares a fingerprint of the start with ``eco/release_1_4.fingerprint``,
+taken from the release build. It hashes every instance's name, master, place,
+orientation and status, and the shapes of every GDS layer that is not a
+metal or via layer, cell by cell and sorted, so neither the order of records
+nor their dates count. Two GDS files streamed from one database differ only
+in the dates of their BGNLIB and BGNSTR records, which
+``scripts/gds_record_diff.py`` shows. ``make signoff`` runs both
+configurations, release 1.4's first.
 
 Verification status
 -------------------

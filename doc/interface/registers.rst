@@ -31,7 +31,7 @@ Register map
      - STATUS
      - read only
      - 0
-     - follows the datapath
+     - follows the datapath, DROPPED as QDROPn and by a read
    * - 0x0003
      - SCRATCH
      - read and write
@@ -55,7 +55,7 @@ Register map
    * - 0x0007
      - REVISION
      - read only
-     - 0x0000_0200
+     - 0x0000_0200, 0x0000_0201 with METAL 1
      - constant
    * - 0x0008 to 0x000B
      - QCFG0 to QCFG3
@@ -94,6 +94,10 @@ Fields
      - 1
      - ALIGNED
      - a ``dig_marker`` has arrived since the datapath reset, so ``seconds`` is not zero
+   * - STATUS
+     - 2
+     - DROPPED
+     - METAL 1 only: a ring buffer has discarded a block since STATUS was last read
    * - TIME_SECONDS
      - 31:0
      - SECONDS
@@ -109,7 +113,7 @@ Fields
    * - REVISION
      - 3:0
      - METAL
-     - metal revision, 0x0 on each new set of base layers
+     - metal revision, 0x0 on each new set of base layers, 0x1 from release 1.4.1
    * - REVISION
      - 15:8
      - BASE
@@ -149,6 +153,12 @@ Notes
   answer that comes later is ignored.
 - While the datapath reset is held, accesses to the tracker ranges are not
   passed to the tracker. Reads return zero and writes are dropped.
+- DROPPED is set in every ``smp_clk`` cycle in which a ring buffer discards
+  a block, which QDROPn counts. A discard sets it also when its QDROP count
+  is saturated. The register-bus read of STATUS clears it, as do ``rst_n``
+  and the datapath soft reset. A discard in the cycle of that read is not
+  returned by it and sets the bit afterwards, so the next read reports it.
+  Writes to STATUS are ignored. Silicon of METAL 0 reads the bit as 0.
 - REVISION holds no state. It reads the same after every reset, and writes
   to it are ignored. Software and the tester read it to tell silicon
   revisions apart. BASE changes with a new set of base layers. Each METAL
