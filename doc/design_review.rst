@@ -479,6 +479,82 @@ Findings P1 to P5 come from a review, by reading, of the plan for release
        one, the global route apart (bytes only), after ECO rounds run in
        two checkouts (``runs/repeat_1_4/builds_c92cfd2.txt``)
 
+Metal revision 1 (release 1.4.1)
+--------------------------------
+
+Findings M1 to M5 come from a review, by reading, of the plan for STATUS
+DROPPED as a metal-only change on release 1.4's base layers. The runs named
+below are those of the stage on a copy of the release build's final
+database (``runs/metal_revision_1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - M1
+     - A rebuild of release 1.4 that differs from the released base in one
+       cell's place or orientation gives masks that miss that cell on the
+       base wafers, while frozen, LVS and the bench all pass against the
+       rebuild. Two GDS files of release 1.4 differed in bytes for a cause
+       not found.
+     - high
+     - ``eco/release_1_4.fingerprint`` from the release build (instances
+       by name, master, place and orientation, and every non-metal GDS
+       layer by content). ``make metal1`` stops unless its start matches.
+       The GDS bytes differ only in the BGNLIB and BGNSTR dates.
+     - ``make metal1-start``, ``make metal1-start-bad`` (one cell moved
+       4.8 um), ``scripts/gds_record_diff.py``
+     - run: the release build and the closure build of release 1.4 give the
+       same fingerprint; 599 dated records are the only difference
+   * - M2
+     - A scheduled leaf (banks, divider, capture, phase) puts the new flop
+       up to 1 ns early: hold about -0.75 ns into the read-data register.
+     - medium
+     - The flop hangs on ``clknet_leaf_360_core_smp_clk_regs``, the leaf of
+       the bus sequencer's state register, with no scheduled sink and no
+       gate. The clock report names it as an added sink and checks its
+       leaf, its root and its arrival against the window of the other
+       unscheduled sinks.
+     - ``make metal1-clock`` at three corners, its bad case on a capture
+       flop (``make metal1-clock-bad``), and the paths through the flop
+     - run: arrival 3.021 ns in 2.853 to 3.365 ns at the slow corner; hold
+       at the flop's D 0.430 ns (func, fast) and 0.190 ns (shift, fast)
+   * - M3
+     - The STATUS read strobe and the word select may not exist as nets, and
+       a full compare takes about 15 gates.
+     - medium
+     - Found by name and driver in the release netlist: the inverted
+       discards, the local read hit, the STATUS word select and the
+       inverted decode state. The change takes ten spares of two clusters.
+     - the feasibility record; equivalence with the patched RTL
+     - run: equiv 6 of 6, and it fails against the release RTL
+   * - M4
+     - A STATUS read aborted after its command clears DROPPED without
+       delivering it.
+     - medium
+     - The Interface document states it, and the integration notes tell
+       software to read the QDROPn counts after an aborted frame.
+     - bench: ``dropped`` cuts STATUS reads after 16, 20, 24, 40 and 53
+       edges and checks the bit cleared and the counts
+     - run: passes on the patched RTL, fails on the release RTL
+   * - M5
+     - Between two falling-edge flops the new flop is passed through in one
+       cycle, the chain does not grow and DROPPED is never shifted out.
+     - medium
+     - The flop joins chain 2 between ``wait_count[2]`` and ``state[2]``,
+       two rising-edge flops on its own leaf, through a spare ``mux2`` on
+       the scan enable.
+     - ``make metal1-scan``: chain 2 must shift one cycle longer than the
+       release listing, and a 1 captured by DROPPED must shift out; the
+       release database must fail both
+     - run: chain 2 shifts 2,103 cycles, DROPPED read out after 528
+
 The first review also recomputed several budgets of the plan and found them
 sound: the queue schedule for every fixed set of eight tones in sixteen slots
 (worst wait 8 cycles, write-back 15 cycles after arrival, no clash on a bank

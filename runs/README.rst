@@ -471,6 +471,17 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - not counted
      - ``gap_budget_trial.rst``
+   * - metal revision 1 (STATUS DROPPED) on a copy of the release 1.4 build
+     - 72f87fa
+     - metal-only stage, own checks, every sign-off check but record
+     - +0.334 (sign-off)
+     - 0
+     - +0.069 (sign-off, shift, fast)
+     - none (incremental route)
+     - 0 markers
+     - 3.86
+     - 59,107, 10 spares used
+     - ``metal_revision_1/record.rst``
 
 The rec_clk figures are the nine DDR recorder outputs, which cannot be judged
 before the clock tree: with ideal clocks the forwarded clock has no latency,
