@@ -17,3 +17,4 @@ records four channels and streams both to the station recorder.
    recorder
    design_review
    integration
+   release_notes
