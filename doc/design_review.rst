@@ -485,7 +485,8 @@ Metal revision 1 (release 1.4.1)
 Findings M1 to M5 come from a review, by reading, of the plan for STATUS
 DROPPED as a metal-only change on release 1.4's base layers. The runs named
 below are those of the stage on a copy of the release build's final
-database (``runs/metal_revision_1``).
+database (``runs/metal_revision_1``), and each was repeated with the same
+result in the release build of release 1.4.1 (``runs/final12``).
 
 .. list-table::
    :header-rows: 1

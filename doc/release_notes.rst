@@ -15,7 +15,11 @@ metal and vias alone on release 1.4's base layers, with REVISION
 1.4 database that make rebuilds, once its fingerprint matches the release
 build's, and ``signoff/donegal_rsr_metal1.toml`` signs it off against the
 patched RTL (``runs/metal_revision_1/record.rst``). Ten spare cells of
-clusters 4 and 8 are used, 1,486 stay free.
+clusters 4 and 8 are used, 1,486 stay free. Its release build, one
+uninterrupted ``make signoff`` of 5c1f0c4 from an empty build, gave SIGNOFF
+PASS for both configurations, and the release runs on d8dc4ee passed 30 and
+32 checks (``runs/final12/record.rst``). Release 1.4.1 is signed off as
+d8dc4ee.
 
 Releases 1.0 to 1.4
 -------------------

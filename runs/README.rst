@@ -482,6 +482,17 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - 59,107, 10 spares used
      - ``metal_revision_1/record.rst``
+   * - release build of release 1.4.1 (``final12``)
+     - 5c1f0c4
+     - release 1.4 rebuilt, metal revision 1 applied, both signed off, SIGNOFF PASS
+     - +0.334 (sign-off, both)
+     - 0
+     - +0.069 (sign-off, shift, fast)
+     - 0 (global route)
+     - 0 markers
+     - 3.86
+     - 59,107, 10 spares used
+     - ``final12/record.rst``
 
 The rec_clk figures are the nine DDR recorder outputs, which cannot be judged
 before the clock tree: with ideal clocks the forwarded clock has no latency,

@@ -76,3 +76,19 @@ Sign-off figures
 
 DRC of metal revision 1 ran with the kit's extra rules (53 minutes beside
 the other configuration's run).
+
+Release runs
+------------
+
+With the figures committed (d8dc4ee, which changes none of the flow's
+inputs), both configurations were run with ``--release`` in the same
+checkout and build, each with an output folder of its own and side by side:
+
+::
+
+   SIGNOFF PASS donegal_rsr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS donegal_rsr_metal1: 32 passed; not applicable: rebuilt, levels
+
+``record`` passed 20 of 20 in each, in 18 and 21 minutes. **Release 1.4.1
+is signed off as commit d8dc4ee** (RTL and flow of 5c1f0c4, BASE 0x02,
+METAL 0x1).

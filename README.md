@@ -21,7 +21,7 @@ only, so its picture would look the same.
 
 | Release | Commit | State |
 |---|---|---|
-| 1.4.1, metal revision 1 (STATUS DROPPED, REVISION 0x0000_0201) | 5c1f0c4 (release build running) | every check passes on the stage's database; release build not finished |
+| 1.4.1, metal revision 1 (STATUS DROPPED, REVISION 0x0000_0201) | d8dc4ee (build of 5c1f0c4) | signed off: release build `runs/final12`, SIGNOFF PASS for both configurations, release runs 30 and 32 passed |
 | 1.4, power recovery (BASE 0x02) | ad627df (RTL and flow of c92cfd2) | signed off: release build `runs/final11`, SIGNOFF PASS 29 and release run 30 passed |
 | 1.3, ECO readiness; 1.2, 1.1, 1.0 | bdecb22; c6d17a4, e6e0a05, bd28c49 | `doc/release_notes.rst` |
 
@@ -37,10 +37,12 @@ starts only from a database whose fingerprint matches the release build's
 
 ## Targets and results
 
-Figures of release 1.4.1 are from its stage on a copy of the release 1.4
-release build's database (`runs/metal_revision_1/record.rst`, commit
-72f87fa); release 1.4's are from that build (`runs/final11`, commit
-c92cfd2). Both configurations hold the same locked limits.
+Figures of release 1.4.1 are from its release build (`runs/final12`,
+commit 5c1f0c4), which rebuilt release 1.4, applied the change list and
+signed off both configurations; the path figures come from its own checks
+(`runs/metal_revision_1/clock_and_paths.txt`). Release 1.4's are from its
+own release build (`runs/final11`, commit c92cfd2), whose databases the
+rebuild equals. Both configurations hold the same locked limits.
 
 | Target (specification) | Limit | Release 1.4 | Release 1.4.1 |
 |---|---|---|---|
@@ -66,20 +68,24 @@ The standard cells number 59,107 (1.8 times the planned 32,000), with
 
 Closed:
 - Release 1.4, signed off as ad627df (`runs/final11/record.rst`).
-- Release 1.4.1's function in metal and vias alone: the change list, the
-  patch and its sign-off configuration pass every check of sign-off but
-  `record` on the stage's database, and every own check
-  (`runs/metal_revision_1/record.rst`). Review findings M1 to M5 each have
-  their test or run (`doc/design_review.rst`).
+- Release 1.4.1, signed off as d8dc4ee. One uninterrupted `make signoff
+  RUN=final12 SIGNOFF_FLAGS=--record THREADS=8` of 5c1f0c4 from an empty
+  build in a fresh checkout (3 h 52 min, `runs/final12/record.rst`) passed
+  every own check and gave SIGNOFF PASS for release 1.4 (29 passed) and
+  release 1.4.1 (31 passed). The rebuilt release 1.4 equals its release
+  build database for database, and the stage's start matched
+  `eco/release_1_4.fingerprint`. The release runs on d8dc4ee in the same
+  build give SIGNOFF PASS donegal_rsr: 30 passed and SIGNOFF PASS
+  donegal_rsr_metal1: 32 passed, record 20 of 20 each. Review findings M1
+  to M5 each have their test or run (`doc/design_review.rst`).
 - The cause of the GDS byte difference between builds: only the BGNLIB and
   BGNSTR dates differ (`scripts/gds_record_diff.py`).
 - Specification, interface, integration notes and release notes in `doc/`.
-  `signoff/pending` holds no row, and no limit is eased.
+  `signoff/pending` holds no row, and no limit is eased. CI (`.ci/run`)
+  passed on 38eba91 in 9 min 29 s with an empty HOME on 4 threads; later
+  commits change only records, documents and this file.
 
 Open:
-- Release 1.4.1 is signed off only when its release build, one
-  uninterrupted `make signoff` from an empty build with both release runs,
-  gives SIGNOFF PASS for both configurations. RELEASE_BUILD_STATE
 - The bench cannot tell which of two reads reports a discard in the cycle
   of the first, and reaches a saturated QDROP count only in the writer's unit
   bench. Equivalence with the patched RTL covers both at gate level.
