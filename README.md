@@ -94,6 +94,10 @@ Open:
   positive repair and converge in four. Survivors 8, 13 and 95 are counted
   by sign-off (13 has a unit test, 95 a proof). The static drop holds the
   pad ring's rails ideal. `doc/release_notes.rst` gives each in full.
+- The global-route databases of two builds still differ in bytes (no
+  instance differs), for a cause not found. Sign-off's frozen check reads
+  `cells_removed` 1 on release 1.4.1 although both netlists hold the same
+  instances; the report does not name the cell.
 
 ## Building
 
