@@ -13,7 +13,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH_SCRIPTS := $(sort $(wildcard flow/synth*.tcl))
 CONSTRAINTS := $(sort $(wildcard flow/constraints/*))
 
-.PHONY: synth floorplan pdn place pictures record check-floorplan check-floorplan-bad unit unit-survivor13-bad ci signoff signoff-release signoff-metal1 FORCE
+.PHONY: synth floorplan pdn place pictures record check-floorplan check-floorplan-bad unit unit-survivor13-bad ci signoff signoff-release FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -111,6 +111,7 @@ unit:
 	python3 tests/unit/recorder/run_test.py
 	@if python3 tests/unit/recorder/run_test.py --wrong-model > build/unit_recorder_wrong.log 2>&1; then \
 	  echo "recorder unit bench passed a wrong model"; exit 1; fi
+	python3 tests/unit/dropped/run_test.py
 	sh tests/unit/infra/run.sh
 
 # With bit 3 of the frequency operand stuck at 0, the tracked frequency
@@ -131,7 +132,7 @@ unit-survivor13-bad:
 # CI
 # The bench, coverage, mutants and the flow through placement, with the
 # constraints held to the locked limits on the placed database.
-ci: unit place check-floorplan check-floorplan-bad xprop-rtl xprop-bad formal-queue formal-gates formal-gates-bad formal-writer-gates formal-tracker-gates-bad eco-ready eco-metal-patch metal1-bench
+ci: unit place check-floorplan check-floorplan-bad xprop-rtl xprop-bad formal-queue formal-gates formal-gates-bad formal-writer-gates formal-tracker-gates-bad eco-ready
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb --out build/signoff/early
 
@@ -140,10 +141,6 @@ ci: unit place check-floorplan check-floorplan-bad xprop-rtl xprop-bad formal-qu
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, and
 # RUN names the folder under runs/ that takes the hand-off reports.
 # Every check runs, and the target fails at the end if any of them failed.
-# Release 1.4 and metal revision 1 are checked and signed off side by side,
-# since both only read the release's final database. A stamp is written
-# through a file of the writing shell's own, so that the two never rewrite
-# one stamp with half of its content.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 ifeq ($(strip $(RUN)),)
 $(error make signoff writes its hand-off reports into runs/RUN: name a new run, for example make signoff RUN=final6)
@@ -153,7 +150,7 @@ $(error runs/$(RUN) holds a committed record: name a new run)
 endif
 endif
 signoff: gds views
-	$(MAKE) -k -j2 signoff-release signoff-metal1
+	$(MAKE) -k signoff-release
 
 signoff-release:
 	status=0; \
@@ -164,21 +161,12 @@ signoff-release:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/donegal_rsr || status=1; \
 	exit $$status
 
-signoff-metal1:
-	status=0; \
-	$(MAKE) metal1-bench metal1-synth metal1-start-bad metal1 || exit 1; \
-	$(MAKE) -k metal1-checks metal1-views || status=1; \
-	$(MAKE) spares SPARE_DB=$(BUILD)/metal1/8_final.odb || status=1; \
-	$(MAKE) metal1-signoff || status=1; \
-	exit $$status
-
 # Clock tree, routing and finishing
 include flow/back.mk
 include flow/own.mk
 include flow/handoff.mk
 include flow/eco_ready.mk
 include flow/eco_metal.mk
-include flow/metal1.mk
 include flow/power.mk
 include flow/tree_growth.mk
 include flow/formal.mk

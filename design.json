@@ -53,10 +53,10 @@
     "data": ["tests/cases"],
     "plusargs": [
       "+test=workload",
-      "+test=reset_alone",
+      "+test=reset_alone +then=dropped_resets",
       "+test=reset_random +seed=3",
       "+test=reset_random +seed=8",
-      "+test=stall",
+      "+test=stall +then=dropped",
       "+test=spi",
       "+test=retune",
       "+test=dumps",

@@ -77,11 +77,9 @@ $(BUILD)/8_final.odb $(BUILD)/8_final.gds &: $(STAMPS)/finish
 	$(OPENROAD) -log $(LOGS)/8_finish.log flow/finish.tcl
 
 # HAND-OFF VIEWS
-# Netlist, GDS, abstract LEF, SPEF and Liberty at each corner, and the SDCs,
-# of release 1.4 and then of metal revision 1.
+# Netlist, GDS, abstract LEF, SPEF and Liberty at each corner, and the SDCs
 views: $(BUILD)/8_final.odb
 	FLOW_BUILD=$(BUILD) flow/views.sh
-	$(MAKE) metal1-views
 
 # CHECKS
 back-checks: clock-report clock-report-bad hold-buffers hold-buffers-bad tm2-spacing tm2-spacing-bad

@@ -151,6 +151,7 @@ module rsr_core
   logic [11*QUASARS-1:0] q_commit_ptr;
   logic [11*QUASARS-1:0] q_read_ptr;
   logic [16*QUASARS-1:0] drop_count;
+  logic [QUASARS-1:0]    quasar_drop;
   logic [QUASARS-1:0]    q_ren;
   logic [10*QUASARS-1:0] q_raddr;
   logic [32*QUASARS-1:0] q_rdata;
@@ -173,7 +174,8 @@ module rsr_core
     .buf_wdata   (q_wdata),
     .commit_ptr  (q_commit_ptr),
     .read_ptr    (q_read_ptr),
-    .drop_count  (drop_count)
+    .drop_count  (drop_count),
+    .drop        (quasar_drop)
   );
 
   rsr_sram_2p1024x32 u_qbuf0 (
@@ -354,6 +356,7 @@ module rsr_core
     .smp_valid      (smp_valid),
     .now_time       (now_time),
     .drop_count     (drop_count),
+    .drop           (quasar_drop),
     .cfg_enable     (cfg_enable),
     .cfg_channel    (cfg_channel),
     .cfg_shift      (cfg_shift),

@@ -22,7 +22,8 @@ module rsr_quasar
   output logic [32*QUASARS-1:0] buf_wdata,
   output logic [11*QUASARS-1:0] commit_ptr,
   input  logic [11*QUASARS-1:0] read_ptr,
-  output logic [16*QUASARS-1:0] drop_count
+  output logic [16*QUASARS-1:0] drop_count,
+  output logic [QUASARS-1:0]    drop
 );
 
   // FRAME TIME
@@ -69,7 +70,8 @@ module rsr_quasar
       .wdata         (buf_wdata[32*j +: 32]),
       .commit_ptr    (commit_ptr[11*j +: 11]),
       .read_ptr      (read_ptr[11*j +: 11]),
-      .drop_count    (drop_count[16*j +: 16])
+      .drop_count    (drop_count[16*j +: 16]),
+      .drop          (drop[j])
     );
   end
 

@@ -20,7 +20,8 @@ module rsr_quasar_writer (
   output logic [31:0] wdata,
   output logic [10:0] commit_ptr,
   input  logic [10:0] read_ptr,
-  output logic [15:0] drop_count
+  output logic [15:0] drop_count,
+  output logic        drop
 );
 
   localparam logic [10:0] BLOCK_WORDS = 11'd66;
@@ -87,7 +88,6 @@ module rsr_quasar_writer (
   end
 
   // DROP ACCOUNTING
-  logic drop;
   logic write_time;
   logic time_pending;
   logic drop_clk;

@@ -25,6 +25,7 @@ module rsr_regs
   input  logic                  smp_valid,
   input  logic [63:0]           now_time,
   input  logic [16*QUASARS-1:0] drop_count,
+  input  logic [QUASARS-1:0]    drop,
   output logic [QUASARS-1:0]    cfg_enable,
   output logic [4*QUASARS-1:0]  cfg_channel,
   output logic [4*QUASARS-1:0]  cfg_shift,
@@ -33,7 +34,7 @@ module rsr_regs
 );
 
   localparam logic [31:0] CHIP_ID = 32'h5253_5201;
-  localparam logic [7:0] BASE_REVISION = 8'h02;   // release 1.4
+  localparam logic [7:0] BASE_REVISION = 8'h03;   // release 1.5
   localparam logic [3:0] METAL_REVISION = 4'h0;
   localparam logic [3:0] RESET_HOLD = 4'd15;      // soft reset pulses last 16 cycles
   localparam logic [4:0] TIMEOUT_LAST = 5'd31;    // tracker answers within 32 cycles
@@ -89,6 +90,8 @@ module rsr_regs
   logic        aligned;
   logic [31:0] qcfg_word [QUASARS];
   logic [3:0]  metal_revision;
+  logic        status_read;
+  logic        dropped;
 
   // SPI REQUEST
   // The request synchronizer is cleared with the frame logic while cs_n is
@@ -310,6 +313,19 @@ module rsr_regs
 
   assign aligned = now_time[63:32] != 32'd0;
 
+  // DROP STATUS
+  // A discard in the cycle of a STATUS read sets the bit after the read has
+  // taken the old value, so the next read reports it.
+  assign status_read = local_read && word == ADDR_STATUS;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      dropped <= 1'b0;
+    end else begin
+      dropped <= (|drop) | (dropped & ~status_read);
+    end
+  end
+
   // QUASAR CONFIGURATION
   for (genvar j = 0; j < QUASARS; j++) begin : g_qcfg
     logic       qcfg_clk;
@@ -359,7 +375,7 @@ module rsr_regs
     case (word)
       ADDR_ID: local_rdata = CHIP_ID;
       ADDR_CTRL: local_rdata = {30'd0, soft_out_reset, soft_dp_reset};
-      ADDR_STATUS: local_rdata = {30'd0, aligned, smp_valid};
+      ADDR_STATUS: local_rdata = {29'd0, dropped, aligned, smp_valid};
       ADDR_SCRATCH: local_rdata = scratch;
       ADDR_TIME_SECONDS: local_rdata = now_time[63:32];
       ADDR_TIME_SAMPLE: local_rdata = snapshot_sample;

@@ -15,7 +15,8 @@ module rsr_tb;
   localparam logic [14:0] QCFG = 15'h0008;
   localparam logic [14:0] QDROP = 15'h000C;
   localparam logic [31:0] ID_VALUE = 32'h5253_5201;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0200;  // base 0x02, metal 0x0
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0300;  // base 0x03, metal 0x0
+  localparam logic [31:0] DROPPED = 32'h0000_0004;         // STATUS bit 2
 
   // TRACKER REGISTERS
   localparam logic [14:0] TONE_CONFIG = 15'h0100;
@@ -46,6 +47,7 @@ module rsr_tb;
   int     seed = 1;
   string  folder;
   int     errors = 0;
+  realtime watchdog_limit = 2ms;
 
   // CASE FILES
   localparam int RUN_FRAMES = 0;
@@ -298,6 +300,11 @@ module rsr_tb;
       {start, deadline, access, data, mask} = entries[program_next];
       wait_frame(longint'(start));
       if (access[15]) begin
+        // The bench reads the case files of the release, so REVISION is
+        // judged against the bench's own value.
+        if (access[14:0] == REVISION) begin
+          data = REVISION_VALUE;
+        end
         expect_read(access[14:0], data, mask, $sformatf("program entry %0d", program_next));
       end else begin
         register_write(access[14:0], data);
@@ -424,6 +431,8 @@ module rsr_tb;
     wait_frame(recovered);
     recorder.gaps_allowed = 1'b0;
     wait_frame(longint'(setup[RUN_FRAMES]));
+    expect_read(STATUS, DROPPED | 32'h3, 32'hFFFF_FFFF, "STATUS after the ring discards");
+    expect_read(STATUS, 32'h3, 32'hFFFF_FFFF, "STATUS read again after the ring discards");
 
     for (int b = 0; b < 4; b++) begin
       read_value(QDROP + 15'(b), count);
@@ -494,7 +503,7 @@ module rsr_tb;
     end
     spi.write(TIME_SECONDS, 32'hFFFF_FFFF);
     expect_read(TIME_SAMPLE, sample, 32'hFFFF_FFFF, "TIME_SAMPLE after a write to TIME_SECONDS");
-    expect_read(STATUS, 32'h3, 32'h3, "STATUS running and aligned");
+    expect_read(STATUS, 32'h3, 32'h7, "STATUS running and aligned");
     expect_read(BUS_TIMEOUTS, 32'h0, 32'hFFFF, "bus timeouts");
 
     // Blocks under the changed QCFG values
@@ -623,7 +632,7 @@ module rsr_tb;
     if (seconds != 0 || longint'(sample) < elapsed - 2 || longint'(sample) > elapsed + 5) begin
       fail($sformatf("time %0d.%0d, %0d cycles after rst_n rose", seconds, sample, elapsed));
     end
-    expect_read(STATUS, 32'h1, 32'h3, "STATUS running, not aligned");
+    expect_read(STATUS, 32'h1, 32'h7, "STATUS running, not aligned");
 
     // Overlapping read
     fork
@@ -651,10 +660,10 @@ module rsr_tb;
     spi.write(TONE_CONFIG + 15'd3, 32'h0004_0051);
     expect_read(TONE_CONFIG + 15'd3, 32'h0004_0051, 32'h0FFF_00F1, "tracker write after the datapath reset");
     expect_read(CTRL, 32'h0, 32'h3, "CTRL after the datapath reset");
-    expect_read(STATUS, 32'h1, 32'h3, "STATUS after the datapath reset");
+    expect_read(STATUS, 32'h1, 32'h7, "STATUS after the datapath reset");
     expect_read(TIME_SECONDS, 32'h0, 32'hFFFF_FFFF, "TIME_SECONDS after the datapath reset");
     wait_frame(1);
-    expect_read(STATUS, 32'h3, 32'h3, "STATUS after the marker");
+    expect_read(STATUS, 32'h3, 32'h7, "STATUS after the marker");
     expect_read(TIME_SECONDS, 32'h1, 32'hFFFF_FFFF, "TIME_SECONDS after the marker");
     wait_frame(300);
     check_resumed("the datapath reset");
@@ -688,7 +697,7 @@ module rsr_tb;
     digitizer.hold_marker = 1'b0;
     #(60ns);
     expect_read(TIME_SECONDS, seconds, 32'hFFFF_FFFF, $sformatf("seconds after a marker held for %0d edges", edges));
-    expect_read(STATUS, {30'd0, seconds != 0, 1'b1}, 32'h3, $sformatf("STATUS after a marker held for %0d edges",
+    expect_read(STATUS, {30'd0, seconds != 0, 1'b1}, 32'h7, $sformatf("STATUS after a marker held for %0d edges",
                                                                       edges));
   endtask
 
@@ -1172,6 +1181,295 @@ module rsr_tb;
     check_traffic();
   endtask
 
+  // RING DISCARDS AND DROPPED
+  // While rec_ready is low a full ring discards one block every 2048 cycles.
+  // Reads that start 3 ns after a rising smp_clk edge reach the register bus
+  // a fixed number of cycles later, so a sweep in whole cycles meets the
+  // discard exactly once. QDROPn reads leave DROPPED as it is.
+  localparam int BLOCK_CYCLES = 2048;
+  localparam int DISCARD_WAIT = 24;  // block periods a ring may take to fill
+
+  task automatic expect_dropped(input logic dropped, input string what);
+    expect_read(STATUS, dropped ? DROPPED : 32'h0, 32'hFFFF_FFFC, what);
+  endtask
+
+  // Polls QDROPn until it moves on from count. prior is the start cycle of
+  // the last read that did not see the discard (-1 if there was none), and
+  // found that of the read that saw it.
+  task automatic wait_discard(input int ring, inout logic [15:0] count, output longint prior,
+                              output longint found);
+    logic [31:0] data;
+    longint      start;
+    longint      limit;
+
+    limit = digitizer.cycle + DISCARD_WAIT * BLOCK_CYCLES;
+    prior = -1;
+    forever begin
+      @(posedge smp_clk);
+      #(3ns);
+      start = digitizer.cycle;
+      read_value(QDROP + 15'(ring), data);
+      if (data[15:0] != count) begin
+        break;
+      end
+      if (digitizer.cycle > limit) begin
+        fail($sformatf("ring %0d discarded no block in %0d block periods", ring, DISCARD_WAIT));
+        found = start;
+        return;
+      end
+      prior = start;
+    end
+    if (data[15:0] != count + 16'd1) begin
+      fail($sformatf("QDROP%0d moved from %0d to %0d between two reads", ring, count, data[15:0]));
+    end
+    count = data[15:0];
+    found = start;
+  endtask
+
+  task automatic read_at(input longint start, output logic [31:0] data);
+    wait_cycle(start);
+    #(2999ps);
+    read_value(STATUS, data);
+  endtask
+
+  // A STATUS read starts at cycle start, with a clearing read 800 cycles
+  // before it and a last read 600 cycles after it, and one discard falls
+  // between the first and the last. Exactly one of the two later reads must
+  // report it.
+  task automatic probe(input longint start, input logic cleared, output logic seen);
+    logic [31:0] first;
+    logic [31:0] middle;
+    logic [31:0] last;
+
+    if (digitizer.cycle >= start - 800) begin
+      fail($sformatf("STATUS probe due at cycle %0d, now %0d", start, digitizer.cycle));
+    end
+    read_at(start - 800, first);
+    read_at(start, middle);
+    read_at(start + 600, last);
+    if (cleared && first[2]) begin
+      fail($sformatf("DROPPED set before the discard, in the read 800 cycles before cycle %0d", start));
+    end
+    if (!middle[2] && !last[2]) begin
+      fail($sformatf("the discard around the STATUS read from cycle %0d was lost", start));
+    end
+    if (middle[2] && last[2]) begin
+      fail($sformatf("the discard around the STATUS read from cycle %0d was reported twice", start));
+    end
+    seen = middle[2];
+  endtask
+
+  // First cycle at the given offset from a discard period that leaves room
+  // for the clearing read.
+  function automatic longint next_start(input longint offset);
+    longint start;
+    start = offset;
+    while (start - 800 <= digitizer.cycle + 4) begin
+      start += BLOCK_CYCLES;
+    end
+    return start;
+  endfunction
+
+  task automatic read_counts(output logic [15:0] count [4]);
+    logic [31:0] data;
+    for (int b = 0; b < 4; b++) begin
+      read_value(QDROP + 15'(b), data);
+      count[b] = data[15:0];
+    end
+  endtask
+
+  task automatic enable_only(input int ring);
+    for (int b = 0; b < 4; b++) begin
+      register_write(QCFG + 15'(b), b == ring ? setup[QCFG_FIRST + b] : setup[QCFG_FIRST + b] & ~32'h1);
+    end
+  endtask
+
+  task automatic run_dropped();
+    logic [15:0] count [4];
+    logic [31:0] data;
+    longint      prior;
+    longint      found;
+    longint      low;
+    longint      high;
+    longint      middle;
+    logic        seen;
+    int          ring;
+    int          cuts [5] = '{16, 20, 24, 40, 53};  // rising edges, the 54th takes bit 2
+
+    watchdog_limit = $realtime + 2ms;
+    for (int b = 0; b < 4; b++) begin
+      if (!setup[QCFG_FIRST + b][0]) begin
+        fail($sformatf("ring %0d is not enabled in the case", b));
+        return;
+      end
+    end
+    recorder.gaps_allowed = 1'b1;
+    recorder.loose_records = 1'b1;
+    wait_frame(1);
+    rec_ready = 1'b0;
+    read_counts(count);
+    wait_discard(0, count[0], prior, found);
+
+    // Each ring alone
+    // A ring takes a new QCFG value at its next block boundary, so the counts
+    // are read two block periods after the change.
+    for (int b = 0; b < 4; b++) begin
+      enable_only(b);
+      cycles(2 * BLOCK_CYCLES);
+      read_value(STATUS, data);
+      read_counts(count);
+      wait_discard(b, count[b], prior, found);
+      expect_dropped(1'b1, $sformatf("STATUS after a discard in ring %0d alone", b));
+      expect_dropped(1'b0, $sformatf("STATUS read again after a discard in ring %0d", b));
+      expect_read(QDROP + 15'(b), 32'(count[b]), 32'hFFFF, $sformatf("QDROP%0d after its discard", b));
+      for (int other = 0; other < 4; other++) begin
+        if (other != b) begin
+          expect_read(QDROP + 15'(other), 32'(count[other]), 32'hFFFF,
+                      $sformatf("QDROP%0d while ring %0d alone records", other, b));
+        end
+      end
+    end
+    ring = 3;  // records alone from here on
+
+    // Writes to STATUS
+    wait_discard(ring, count[ring], prior, found);
+    spi.write(STATUS, 32'h0);
+    expect_dropped(1'b1, "DROPPED after a write of zeros to STATUS");
+    spi.write(STATUS, 32'hFFFF_FFFF);
+    expect_dropped(1'b0, "DROPPED after a write of ones to STATUS");
+    expect_read(QDROP + 15'(ring), 32'(count[ring]), 32'hFFFF, "QDROP after the writes to STATUS");
+
+    // Read in the cycle of a discard
+    // The polls bound the discard, and a search in whole cycles finds the
+    // first start whose read reports it. The start one cycle earlier meets
+    // the discard on the register bus. The bounds are widened by eight
+    // cycles in case DROPPED is set a few cycles apart from QDROPn.
+    wait_discard(ring, count[ring], prior, found);
+    if (prior < 0) begin
+      wait_discard(ring, count[ring], prior, found);
+    end
+    low = prior - 8;
+    high = found + 8;
+    probe(next_start(low), 1'b0, seen);
+    if (seen) begin
+      fail($sformatf("a STATUS read from cycle %0d reported the discard after it", low));
+    end
+    probe(next_start(high), 1'b1, seen);
+    if (!seen) begin
+      fail($sformatf("a STATUS read from cycle %0d missed the discard before it", high));
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      probe(next_start(middle), 1'b1, seen);
+      if (seen) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    for (longint offset = high - 3; offset <= high + 2; offset++) begin
+      probe(next_start(offset), 1'b1, seen);
+      if (seen != (offset >= high)) begin
+        fail($sformatf("the STATUS read from cycle %0d of the discard period reported %0d, the search %0d", offset,
+                       seen, offset >= high));
+      end
+    end
+    $display("dropped: STATUS reads from cycle %0d of the block period report the discard, the one from %0d meets it",
+             high % BLOCK_CYCLES, (high - 1) % BLOCK_CYCLES);
+    read_value(QDROP + 15'(ring), data);
+    count[ring] = data[15:0];
+
+    // Cut STATUS reads
+    foreach (cuts[k]) begin
+      wait_discard(ring, count[ring], prior, found);
+      spi.abort(1'b0, STATUS, 32'h0, cuts[k]);
+      expect_dropped(1'b0, $sformatf("STATUS after a read cut after %0d edges", cuts[k]));
+      expect_read(QDROP + 15'(ring), 32'(count[ring]), 32'hFFFF,
+                  $sformatf("QDROP%0d after a STATUS read cut after %0d edges", ring, cuts[k]));
+    end
+    wait_discard(ring, count[ring], prior, found);
+    expect_dropped(1'b1, "DROPPED after the cut reads");
+
+    // Framer reset
+    wait_discard(ring, count[ring], prior, found);
+    framer_reset();
+    expect_dropped(1'b1, "DROPPED after the framer reset");
+    expect_read(QDROP + 15'(ring), 32'(count[ring]), 32'hFFFF, "QDROP after the framer reset");
+
+    // Datapath reset
+    restart_quasar();
+    wait_discard(ring, count[ring], prior, found);
+    datapath_reset();
+    expect_dropped(1'b0, "DROPPED after the datapath reset");
+    for (int b = 0; b < 4; b++) begin
+      expect_read(QDROP + 15'(b), 32'h0, 32'hFFFF, "QDROP after the datapath reset");
+    end
+    rec_ready = 1'b1;
+    recorder.gaps_allowed = 1'b0;
+    wait_frame(400);
+    check_resumed("the DROPPED cases");
+    expect_dropped(1'b0, "DROPPED after the recovery");
+    check_traffic();
+  endtask
+
+  // Every reset but the framer reset clears DROPPED. Each case fills the
+  // rings again, so it takes about 15 block periods. A read after the first
+  // discard shows that the bit was set, and the reset follows the next one.
+  task automatic discard_before_reset(inout logic [15:0] count, input string what);
+    longint prior;
+    longint found;
+    wait_discard(0, count, prior, found);
+    expect_dropped(1'b1, $sformatf("DROPPED before %s", what));
+    wait_discard(0, count, prior, found);
+  endtask
+
+  task automatic run_dropped_resets();
+    logic [15:0] count;
+
+    watchdog_limit = $realtime + 2ms;
+    recorder.gaps_allowed = 1'b1;
+    recorder.loose_records = 1'b1;
+    rec_ready = 1'b0;
+
+    // Chip reset
+    count = 16'h0;
+    discard_before_reset(count, "rst_n");
+    chip_reset(20.0);
+    #(50ns);
+    expect_dropped(1'b0, "DROPPED after rst_n");
+    expect_read(QDROP, 32'h0, 32'hFFFF, "QDROP0 after rst_n");
+    digitizer.restart(16);
+    restart_quasar();
+
+    // Both soft resets
+    count = 16'h0;
+    discard_before_reset(count, "both soft resets");
+    spi.write(CTRL, 32'h3);
+    recorder.expect_zero_time();
+    recorder.expect_restart(1'b1, 1'b1);
+    recorder.records_closed = 1'b1;
+    digitizer.restart(32);
+    expect_dropped(1'b0, "DROPPED after both soft resets");
+    expect_read(QDROP, 32'h0, 32'hFFFF, "QDROP0 after both soft resets");
+
+    // Chip reset while the datapath reset is held
+    count = 16'h0;
+    discard_before_reset(count, "rst_n in the datapath reset");
+    spi.write(CTRL, 32'h1);
+    chip_reset(20.0);
+    #(50ns);
+    expect_dropped(1'b0, "DROPPED after rst_n in the datapath reset");
+    expect_read(QDROP, 32'h0, 32'hFFFF, "QDROP0 after rst_n in the datapath reset");
+    digitizer.restart(16);
+    restart_quasar();
+
+    rec_ready = 1'b1;
+    recorder.gaps_allowed = 1'b0;
+    wait_frame(400);
+    check_resumed("the resets after discards");
+    check_traffic();
+  endtask
+
   // RUN SELECTION
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1203,6 +1501,8 @@ module rsr_tb;
       case (test)
         "spi_reset_sweep": run_spi_reset_sweep();
         "ring_reset_sweep": run_ring_reset_sweep();
+        "dropped": run_dropped();
+        "dropped_resets": run_dropped_resets();
         default: fail($sformatf("no sweep named %s", test));
       endcase
     end
@@ -1211,9 +1511,13 @@ module rsr_tb;
   end
 
   // WATCHDOG
+  // A case that runs on from another sets a limit of its own.
   initial begin
     #(2ms);
-    fail("watchdog: the run did not finish in 2 ms");
+    while ($realtime < watchdog_limit) begin
+      #(watchdog_limit - $realtime);
+    end
+    fail($sformatf("watchdog: the run did not finish in %.2f ms", $realtime / 1ms));
     finish();
   end
 

@@ -6,7 +6,7 @@ module rsr_infra_tb;
   localparam real SCK_HALF = 20.0;                 // 25 MHz
   localparam real SCK_PERIOD = 2.0 * SCK_HALF;
   localparam logic [31:0] CHIP_ID = 32'h5253_5201;
-  localparam logic [31:0] REVISION = 32'h0000_0200;  // base 0x02, metal 0x0
+  localparam logic [31:0] REVISION = 32'h0000_0201;  // base 0x02, metal 0x1
 
   localparam logic [14:0] ADDR_ID = 15'h0000;
   localparam logic [14:0] ADDR_CTRL = 15'h0001;
