@@ -77,7 +77,7 @@ Every datapath unit runs on ``smp_clk`` at one sample per cycle. A frame is
      - out_clk divider, test clock muxes, reset synchronizers
      - 200
 
-``TAPS`` is set in ``rsr_pkg``. It may take 3 to 6 without a change in
+``TAPS`` is set in ``rsr_pkg`` and is 3 in the chip. It may take 3 to 6 without a change in
 throughput, and of the parameters it moves the cell count most. After the
 first synthesis it is set to the value whose placed count comes nearest
 32,000 cells. The first synthesis of the chip, in its run record, gives

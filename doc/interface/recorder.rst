@@ -117,8 +117,10 @@ the shift ``s`` of the buffer's QCFG register (values above 8 act as 8):
 Here ``sat8`` limits to the range -128 to 127, and I and Q are treated alike,
 so halves are rounded up.
 
-A change of a buffer's QCFG register takes effect at the next block boundary,
-and that block carries the gap flag. The new block starts with the first
+A write to a buffer's QCFG register takes effect at the next block boundary.
+The first block whose ENABLE, CHANNEL or SHIFT (values above 8 taken as 8)
+differs from what the lane held before carries the gap flag, so rewriting a
+value sets no gap. The new block starts with the first
 sample of the new channel after the last sample of the old block, which can
 fall in the same frame when the new channel's output slot comes at least two
 slots later. A write lands safely ahead of a frame if it is complete two
@@ -165,13 +167,13 @@ after that of the previous frame of its source.
      - no effect
      - the tracker discards whole records and flags the next record, and the frame gap flag stays clear
    * - Datapath soft reset
-     - the frame in progress is cut, unsent blocks are discarded, QDROP is cleared, and the next frame has the gap flag
-     - the frame in progress is cut, unsent records are discarded, and the next frame has the gap flag
+     - the frame in progress is cut, unsent blocks are discarded, QDROP is cleared, and the next frame has the gap flag and the sequence number after that of the last frame begun, the cut one included
+     - the frame in progress is cut, unsent records are discarded, and the next frame has the gap flag and the sequence number after that of the last frame begun, the cut one included
    * - Framer soft reset
      - the frame in progress is cut, unsent blocks and those committed during the reset are discarded without a count, and the next frame has the gap flag and sequence 0
      - as for quasar frames, with unsent records
    * - QCFG change
-     - the first block with the new setting has the gap flag
+     - the first block with a changed setting has the gap flag
      - no effect
 
 No word is ever sent twice, and no frame joins data from either side of a

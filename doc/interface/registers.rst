@@ -146,8 +146,9 @@ Notes
 - CTRL writes with both bits set start both soft resets together. A write
   while a pulse is held starts its 16 cycles again.
 - The quasar recorder takes a new QCFG value at the next block boundary of
-  that buffer, so no block mixes settings. The first block with the new value
-  carries the gap flag.
+  that buffer, so no block mixes settings. The first block whose ENABLE,
+  CHANNEL or SHIFT (values above 8 taken as 8) differs from what the lane
+  held before carries the gap flag, so rewriting a value sets no gap.
 - A tracker access that is not answered within 32 ``smp_clk`` cycles is
   answered with zero and counted in BUS_TIMEOUTS. A write is then lost. An
   answer that comes later is ignored.

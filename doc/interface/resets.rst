@@ -93,7 +93,7 @@ First access after a reset
    * - Reset
      - An access in the first cycle after release sees
    * - Chip reset
-     - reset values in the core registers. The first SPI frame is taken if ``spi_cs_n`` stays high for at least 50 ns after ``rst_n`` rises. A frame whose ``spi_cs_n`` falls before the first rising edge of ``smp_clk`` after ``rst_n`` rises is ignored, and one that starts in between may be taken or ignored, because its fate depends on the synchronizer phase. The first sample has slot 0, ``sample`` 0 and ``seconds`` 0.
+     - reset values in the core registers. The first SPI frame is taken if ``spi_cs_n`` stays high for at least 50 ns after ``rst_n`` rises. A frame whose ``spi_cs_n`` falls before the first rising edge of ``smp_clk`` after ``rst_n`` rises is ignored, and one that starts in between may be taken or ignored, because its fate depends on the synchronizer phase. The first sample, the one on the pins at the second rising ``smp_clk`` edge after ``rst_n`` rises (the third when ``rst_n`` rises just before an edge), has slot 0, ``sample`` 0 and ``seconds`` 0.
    * - Datapath soft reset
      - the first sample with slot 0, ``sample`` 0 and ``seconds`` 0, STATUS.RUNNING rising with it, QDROP at zero, and a tracker that takes register accesses
    * - Framer soft reset

@@ -36,7 +36,10 @@ and then 32 data bits on ``spi_miso``.
      - ignored
      - data[7:0] on ``spi_miso``
 
-A write takes effect after the 48th rising edge of ``spi_sck``. A read is
+A write takes effect after the 48th rising edge of ``spi_sck``. A write
+changes a core register, or issues its request to the tracker, at the fourth
+rising ``smp_clk`` edge after that ``spi_sck`` edge, or at the fifth when the
+request synchronizer needs one more cycle. A read is
 issued to the register bus after the 16th rising edge, and its data appear on
 ``spi_miso`` from the falling edge after the 24th rising edge. ``spi_miso`` is
 low while ``spi_cs_n`` is high, during the command and dummy bits, and after

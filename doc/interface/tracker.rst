@@ -113,7 +113,7 @@ Fields
    * - COMMIT_CONTROL
      - 7:0
      - MASK
-     - tones taken by the commit, a write with a nonzero mask arms the commit
+     - tones taken by the commit, a write with a nonzero mask arms the commit and a write with a zero mask changes nothing
    * - COMMIT_CONTROL
      - 8
      - ARMED
@@ -161,9 +161,13 @@ Fields
 
 Other bits read as zero and ignore writes. A refused write leaves the whole
 register unchanged. If two enabled tones have the same channel, only the
-lower-numbered one takes samples. While a commit is armed, writes to COMMIT_SECONDS,
-COMMIT_SAMPLE and COMMIT_CONTROL, to TONE_CONFIG and TONE_GAINS of a tone in
-the mask, and to the predicts of a tone in the mask are refused and set BUSY.
+lower-numbered one takes samples. A masked tone takes no sample in its commit
+frame, and an unmasked higher-numbered tone on its channel takes that sample.
+While a commit is armed, writes to COMMIT_SECONDS, COMMIT_SAMPLE and
+COMMIT_CONTROL, to TONE_CONFIG and TONE_GAINS of a tone in the mask, and to
+the predicts of a tone in the mask are refused and set BUSY. A predicts write
+to the active set of a masked tone sets ACTIVE_SET and BUSY. A TONE_CONFIG
+write refused while armed sets BUSY alone, whatever its INTERVAL.
 
 Predicts
 ~~~~~~~~
@@ -259,7 +263,7 @@ buffer and published together by ``rec_commit_ptr``.
    * - 0
      - 28
      - DROPPED
-     - a sample of this tone was dropped since its previous record
+     - a sample of this tone was dropped after its previous record was captured and before this one was, 9 cycles after the start of the interval's last sample
    * - 0
      - 27
      - LOST
