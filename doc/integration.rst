@@ -291,8 +291,8 @@ Tone records carry a flag for a dropped sample, for records lost while the
 record buffer was full, and for the first record after a commit. The drop
 and discard counters can be read over SPI at any time.
 
-REVISION tells the software which silicon it runs on. From METAL 1
-(REVISION 0x0000_0201, release 1.4.1) a poll of STATUS is enough to learn of
+REVISION tells the software which silicon it runs on. From release 1.4.1
+(REVISION 0x0000_0201) on, a poll of STATUS is enough to learn of
 discards: DROPPED is set when any ring buffer has discarded a block since
 the last STATUS read, and the software then reads QDROP0 to QDROP3 to find
 which. Every STATUS read clears the bit, so a driver keeps one place that
@@ -539,44 +539,32 @@ from the commit of the release it changes.
 Metal revision 1
 ~~~~~~~~~~~~~~~~
 
-Release 1.4.1 is the first function change through this stage. Its change
-list is ``eco/metal_revision_1.eco``, and its RTL, model, bench and case
-data changes are one patch, ``eco/metal_revision_1.patch``, which make
-applies without fuzz to a copy in ``build/metal1/src``. Release 1.4's RTL,
-flow scripts, bench and configuration stay as they are, so ``make`` still
-rebuilds the release 1.4 database first.
+Release 1.4.1 added DROPPED through this stage on release 1.4's database.
+Release 1.5 has DROPPED in its RTL, so the files of that revision are no
+longer part of the build or of CI:
 
-.. list-table::
-   :header-rows: 1
+- the change list ``eco/metal_revision_1.eco``,
+- the patch of its RTL, model, bench and case data,
+  ``eco/metal_revision_1.patch``, and its design file
+  ``eco/metal_revision_1.json``,
+- the fingerprint of its start, ``eco/release_1_4.fingerprint``,
+- its configuration ``signoff/donegal_rsr_metal1.toml`` and its targets in
+  ``flow/metal1.mk``.
 
-   * - Target
-     - Work
-   * - ``make metal1-bench``
-     - the patched copy, its bench in sign-off (as in CI) and the unit bench of the writer's discard output
-   * - ``make metal1-synth``
-     - the patched RTL synthesized for equivalence (``build/metal1/1_synth.v``)
-   * - ``make metal1``
-     - the start check, the stage and the tie check, into ``build/flow/metal1/``
-   * - ``make metal1-start-bad``
-     - the start check on a copy with one cell moved, which must fail
-   * - ``make metal1-checks``
-     - the clock report with DROPPED named as an added sink, the timing through every touched pin and net, the hold-buffer and TopMetal2 checks, and the scan shift with chain 2 one flop longer
-   * - ``make metal1-views``
-     - the views of ``make views`` for the new layout. Its LEF and SDCs must equal release 1.4's
-   * - ``make metal1-signoff``
-     - ``signoff run signoff/donegal_rsr_metal1.toml``, with the same limits and a frozen table against the release database
+They run at commit d8dc4ee, whose RTL is release 1.4's and whose ``make
+signoff`` rebuilds release 1.4 and then builds and signs off release 1.4.1
+(``runs/final12``).
 
 Masks drawn on a rebuild that differs from the released base in one cell
 would miss that cell on the base wafers, while the frozen check, LVS and the
-bench all pass against the rebuild. ``make metal1`` therefore first
-compares a fingerprint of the start with ``eco/release_1_4.fingerprint``,
-taken from the release build. It hashes every instance's name, master, place,
+bench all pass against the rebuild. A metal revision therefore starts only
+from a database whose fingerprint matches the release build's.
+``scripts/base_fingerprint.sh`` hashes every instance's name, master, place,
 orientation and status, and the shapes of every GDS layer that is not a
 metal or via layer, cell by cell and sorted, so neither the order of records
 nor their dates count. Two GDS files streamed from one database differ only
 in the dates of their BGNLIB and BGNSTR records, which
-``scripts/gds_record_diff.py`` shows. ``make signoff`` runs both
-configurations, release 1.4's first.
+``scripts/gds_record_diff.py`` shows.
 
 Verification status
 -------------------

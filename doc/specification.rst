@@ -735,50 +735,21 @@ the scan stitch's search for a tie-high, and the pair is fixed side by side
 in one row near the bit's loads. The check after every stage requires both
 named cells of every bit, with exactly one of them driving it.
 
-Metal revision 1
-~~~~~~~~~~~~~~~~
+STATUS DROPPED
+~~~~~~~~~~~~~~
 
-Release 1.4.1 adds STATUS bit 2, DROPPED, in metal and vias alone on the
-base layers of release 1.4, and reads REVISION 0x0000_0201. The register
-rules are in the Interface document. The bit is one spare flop on
-``smp_clk`` with the reset of the QDROP counters, and its next state is
+Release 1.4.1 added STATUS bit 2, DROPPED, in metal and vias alone on
+release 1.4's base layers (``runs/metal_revision_1``). Release 1.5 builds
+the same function from its RTL. The register rules are in the Interface
+document. The bit is one flop on ``smp_clk`` with the reset of the QDROP
+counters, and its next state is
 
 ``dropped' = drop0 | drop1 | drop2 | drop3 | (dropped & ~status_read)``
 
 where ``dropN`` is the discard of ring buffer N and ``status_read`` the
 register-bus read of STATUS, the local read in its decode cycle with word
-0x02. A second term puts the flop into bit 2 of the answer whenever a local
-read selects STATUS, ahead of the bus read-data register. Both use nets
-that the release netlist already holds (``runs/metal_revision_1``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Net of release 1.4
-     - Driver
-   * - inverted discard of ring buffers 0 to 3
-     - ``net8477``, ``net8588``, ``net8478``, ``net8479``
-     - the buffered NAND that also feeds each QDROP clock-gate enable
-   * - local read hit (core range, not a write)
-     - ``_17370_``
-     - ``sg13g2_nor2_1`` of the read-data select
-   * - local read hit outside the tracker wait
-     - ``_17372_``
-     - ``sg13g2_nor2_1`` of the answer mux
-   * - STATUS word select (word 0x02)
-     - ``_17618_``
-     - ``sg13g2_nor3_1`` of the read-data mux
-   * - inverted decode state
-     - ``_31680_``
-     - ``sg13g2_inv_1`` on ``state[2]``
-
-The change takes ten spares of clusters 4 and 8, and METAL bit 0 moves to
-its tie-high cell. The flop hangs on the ungated leaf of the bus
-sequencer's state register, which carries no scheduled sink and no clock
-gate. It joins scan chain 2 between ``wait_count[2]`` and ``state[2]``, two
-rising-edge flops of that leaf, through a spare ``mux2`` on the scan enable,
-so the chip stays full scan and chain 2 shifts one cycle longer.
+0x02. The flop drives bit 2 of the answer whenever a local read selects
+STATUS, ahead of the bus read-data register.
 
 Clock tree and skew schedule
 ----------------------------
@@ -1105,17 +1076,14 @@ and print how many they left out. Every other flop must be a scan flop in a
 chain, and ``make scan-bypass-bad`` shows that both checks still fail on a
 functional flop taken out of its chain.
 
-Metal revision 1 is judged with the bench of its patch
-(``eco/metal_revision_1.patch``). ``stall`` then goes on to ``dropped``
-(DROPPED after a discard in each ring buffer alone, cleared by a read, a
-STATUS read swept in single cycles across a discard, STATUS reads cut after
-their command, writes to STATUS, the framer and datapath resets), and
-``reset_alone`` to ``dropped_resets`` (``rst_n``, both soft resets, and
+DROPPED is judged by two runs of the bench. ``stall`` goes on to
+``dropped`` (DROPPED after a discard in each ring buffer alone, cleared by a
+read, a STATUS read swept in single cycles across a discard, STATUS reads
+cut after their command, writes to STATUS, the framer and datapath resets),
+and ``reset_alone`` to ``dropped_resets`` (``rst_n``, both soft resets, and
 ``rst_n`` during the datapath reset). A saturated QDROP count takes 134
 million cycles of discards, so ``tests/unit/dropped`` drives one ring
-buffer writer past it and shows that its discard output still fires. The
-scan shift check on that netlist requires chain 2 to shift one cycle longer
-than the release listing and reads a 1 captured by DROPPED out of chain 2.
+buffer writer past it and shows that its discard output still fires.
 
 These are not covered:
 

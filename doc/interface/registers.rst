@@ -55,7 +55,7 @@ Register map
    * - 0x0007
      - REVISION
      - read only
-     - 0x0000_0200, 0x0000_0201 with METAL 1
+     - 0x0000_0300
      - constant
    * - 0x0008 to 0x000B
      - QCFG0 to QCFG3
@@ -97,7 +97,7 @@ Fields
    * - STATUS
      - 2
      - DROPPED
-     - METAL 1 only: a ring buffer has discarded a block since STATUS was last read
+     - a ring buffer has discarded a block since STATUS was last read
    * - TIME_SECONDS
      - 31:0
      - SECONDS
@@ -113,11 +113,11 @@ Fields
    * - REVISION
      - 3:0
      - METAL
-     - metal revision, 0x0 on each new set of base layers, 0x1 from release 1.4.1
+     - metal revision, 0x0 on each new set of base layers (0x1 in release 1.4.1)
    * - REVISION
      - 15:8
      - BASE
-     - base-layer revision, 0x01 in release 1.3 and 0x02 in release 1.4
+     - base-layer revision, 0x01 in release 1.3, 0x02 in release 1.4 and 0x03 in release 1.5
    * - QCFGn
      - 0
      - ENABLE
@@ -159,7 +159,8 @@ Notes
   is saturated. The register-bus read of STATUS clears it, as do ``rst_n``
   and the datapath soft reset. A discard in the cycle of that read is not
   returned by it and sets the bit afterwards, so the next read reports it.
-  Writes to STATUS are ignored. Silicon of METAL 0 reads the bit as 0.
+  Writes to STATUS are ignored. Silicon that reads REVISION 0x0000_0200
+  has no DROPPED and reads the bit as 0.
 - REVISION holds no state. It reads the same after every reset, and writes
   to it are ignored. Software and the tester read it to tell silicon
   revisions apart. BASE changes with a new set of base layers. Each METAL

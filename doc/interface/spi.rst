@@ -163,10 +163,9 @@ Raising ``spi_cs_n`` ends a frame at any bit.
 
 - A write frame ended before its 48th rising edge writes nothing.
 - A read frame ended after its 16th rising edge still performs the read on
-  the register bus. Only reads of TIME_SECONDS and, from METAL 1 on, of
-  STATUS have a side effect in the core registers. Such a STATUS read clears
-  DROPPED without delivering it, so software that aborts a STATUS read must
-  read the QDROPn counts to learn of discards. The next frame is not
-  affected.
+  the register bus. Only reads of TIME_SECONDS and STATUS have a side effect
+  in the core registers. Such a STATUS read clears DROPPED without
+  delivering it, so software that aborts a STATUS read must read the QDROPn
+  counts to learn of discards. The next frame is not affected.
 - A frame that overlaps a chip reset writes nothing. A read whose data bits
   had started keeps the bits already sent, and the rest are zero (Resets).
