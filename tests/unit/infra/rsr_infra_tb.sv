@@ -6,7 +6,7 @@ module rsr_infra_tb;
   localparam real SCK_HALF = 20.0;                 // 25 MHz
   localparam real SCK_PERIOD = 2.0 * SCK_HALF;
   localparam logic [31:0] CHIP_ID = 32'h5253_5201;
-  localparam logic [31:0] REVISION = 32'h0000_0201;  // base 0x02, metal 0x1
+  localparam logic [31:0] REVISION = 32'h0000_0300;  // base 0x03, metal 0x0
 
   localparam logic [14:0] ADDR_ID = 15'h0000;
   localparam logic [14:0] ADDR_CTRL = 15'h0001;
@@ -122,6 +122,7 @@ module rsr_infra_tb;
     .tracker_rdata  (tracker_rdata),
     .smp_valid      (smp_valid),
     .now_time       (now_time),
+    .drop           ('0),
     .drop_count     (drop_count),
     .cfg_enable     (cfg_enable),
     .cfg_channel    (cfg_channel),
