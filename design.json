@@ -57,13 +57,13 @@
       "+test=reset_random +seed=3",
       "+test=reset_random +seed=8",
       "+test=stall +then=dropped",
-      "+test=spi",
+      "+test=spi +then=first_marker",
       "+test=retune",
       "+test=dumps",
       "+test=first_access +then=spi_reset_sweep",
       "+test=soft_reset +seed=2 +then=ring_reset_sweep",
       "+test=early_marker",
-      "+test=saturation"
+      "+test=saturation +then=tracker_reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -674,14 +674,15 @@ module rsr_tb;
 
     // Marker held through reset, with no other marker due
     digitizer.restart(1 << 30);
-    held_marker_reset(2, 32'd0);
-    held_marker_reset(3, 32'd1);
+    held_marker_reset(1, 32'd0);
+    held_marker_reset(2, 32'd1);
     check_traffic();
   endtask
 
-  // The datapath leaves reset at the second smp_clk edge after rst_n rises,
-  // so the sample on the pins at that edge is not taken and its marker must
-  // be lost. Held for one edge more, the marker is on the first sample.
+  // The datapath leaves reset at the second smp_clk edge after rst_n rises
+  // and takes the sample on the pins at that edge first. A marker held up to
+  // the first edge is lost, and one held up to the second is on the first
+  // sample.
   task automatic held_marker_reset(input int edges, input logic [31:0] seconds);
     digitizer.hold_marker = 1'b1;
     @(posedge smp_clk);
@@ -1470,6 +1471,164 @@ module rsr_tb;
     check_traffic();
   endtask
 
+  // MARKER ON THE FIRST SAMPLE
+  // Each reset is repeated with no marker, with a marker on the first sample
+  // after it and with one on the next sample, and the time is read at the
+  // same cycle after the reset each time. A marker on the first sample makes
+  // it sample 0 of second 1, so its sample count equals the one without a
+  // marker. No other marker is due.
+  localparam int MARKER_READ = 300;  // cycles from the rise of rst_n to the time read
+  localparam int SOFT_READ = 600;    // cycles from the CTRL write to the time read
+  localparam int SOFT_LATE = 260;    // marker surely after the datapath reset
+
+  // The pins carry the marker at the smp_clk edge that starts the given
+  // digitizer cycle, and at no other edge.
+  task automatic marker_on(input longint number);
+    if (digitizer.cycle >= number - 1) begin
+      fail($sformatf("marker due at cycle %0d, now %0d", number, digitizer.cycle));
+    end
+    wait_cycle(number - 1);
+    digitizer.hold_marker = 1'b1;
+    wait_cycle(number);
+    digitizer.hold_marker = 1'b0;
+  endtask
+
+  task automatic read_time(input longint number, output logic [31:0] seconds, output logic [31:0] sample,
+                           output logic [31:0] status);
+    wait_cycle(number);
+    #(2ns);
+    read_value(TIME_SECONDS, seconds);
+    read_value(TIME_SAMPLE, sample);
+    read_value(STATUS, status);
+  endtask
+
+  task automatic expect_time(input logic [31:0] seconds, input logic [31:0] sample, input logic [31:0] status,
+                             input logic [31:0] want_seconds, input logic [31:0] want_sample, input string what);
+    if (seconds != want_seconds || sample != want_sample || status[1:0] != {want_seconds != 0, 1'b1}) begin
+      fail($sformatf("%s: time %0d.%0d, STATUS 0x%0x, expected %0d.%0d with ALIGNED %0d", what, seconds, sample,
+                     status, want_seconds, want_sample, want_seconds != 0));
+    end
+  endtask
+
+  // rst_n falls 3 ns after an smp_clk edge. The marker is at the given edge
+  // after rst_n rises, none at edge 0.
+  task automatic marker_chip_reset(input real length_ns, input int marker_edge, output logic [31:0] seconds,
+                                   output logic [31:0] sample, output logic [31:0] status);
+    longint released;
+    @(posedge smp_clk);
+    #(3ns);
+    rst_n = 1'b0;
+    recorder.expect_restart(1'b1, 1'b1);
+    recorder.registers_reset();
+    recorder.records_closed = 1'b1;
+    #(length_ns * 1ns);
+    rst_n = 1'b1;
+    released = digitizer.cycle;
+    if (marker_edge > 0) begin
+      marker_on(released + longint'(marker_edge));
+    end
+    read_time(released + MARKER_READ, seconds, sample, status);
+  endtask
+
+  // The CTRL write starts 3 ns after an smp_clk edge, and the marker is the
+  // given number of cycles after that edge, none at 0.
+  task automatic marker_soft_reset(input int offset, output logic [31:0] seconds, output logic [31:0] sample,
+                                   output logic [31:0] status);
+    longint written;
+    @(posedge smp_clk);
+    #(3ns);
+    written = digitizer.cycle;
+    fork
+      spi.write(CTRL, 32'h1);
+      if (offset > 0) begin
+        marker_on(written + longint'(offset));
+      end
+    join
+    recorder.expect_restart(1'b0, 1'b1);
+    recorder.records_closed = 1'b1;
+    read_time(written + SOFT_READ, seconds, sample, status);
+  endtask
+
+  task automatic run_first_marker();
+    logic [31:0] seconds;
+    logic [31:0] sample;
+    logic [31:0] status;
+    logic [31:0] plain;
+    int          first;
+
+    watchdog_limit = $realtime + 2ms;
+    digitizer.restart(1 << 30);
+
+    // Chip reset
+    // The chip reset also clears QCFG, so no quasar block follows.
+    marker_chip_reset(20.0, 0, seconds, plain, status);
+    expect_time(seconds, plain, status, 32'd0, plain, "rst_n without a marker");
+    marker_chip_reset(20.0, 2, seconds, sample, status);
+    expect_time(seconds, sample, status, 32'd1, plain, "marker at edge 2 after a 20 ns rst_n");
+    marker_chip_reset(60.0, 2, seconds, sample, status);
+    expect_time(seconds, sample, status, 32'd1, plain, "marker at edge 2 after a 60 ns rst_n");
+    marker_chip_reset(20.0, 3, seconds, sample, status);
+    expect_time(seconds, sample, status, 32'd1, plain - 32'd1, "marker at edge 3 after a 20 ns rst_n");
+
+    // Datapath soft reset
+    // A marker well after the reset gives the cycle of the first sample,
+    // which is then sent with the marker and with it one cycle later.
+    marker_soft_reset(0, seconds, plain, status);
+    expect_time(seconds, plain, status, 32'd0, plain, "DP_RESET without a marker");
+    marker_soft_reset(SOFT_LATE, seconds, sample, status);
+    expect_time(seconds, sample, status, 32'd1, sample, "marker after DP_RESET");
+    first = SOFT_LATE - int'(plain - sample);
+    $display("first_marker: the first sample after DP_RESET is on the pins %0d cycles after the 48th spi_sck edge",
+             first - CTRL_LEAD);
+    marker_soft_reset(first, seconds, sample, status);
+    expect_time(seconds, sample, status, 32'd1, plain, "marker on the first sample after DP_RESET");
+    marker_soft_reset(first + 1, seconds, sample, status);
+    expect_time(seconds, sample, status, 32'd1, plain - 32'd1, "marker on the second sample after DP_RESET");
+  endtask
+
+  // TRACKER ACROSS A SHORT RESET
+  // Eight tones on eight channels keep both state banks busy in every cycle
+  // when a 20 ns rst_n falls, at five phases of smp_clk. The tracker's
+  // assertions must hold through each reset. At phase 0 both edges of rst_n
+  // meet smp_clk edges, which gives the shortest datapath reset. The dump
+  // interval is the longest, so no record is due before the next reset.
+  localparam logic [14:0] COMMIT_CONTROL = 15'h0122;
+  localparam logic [14:0] TRACKER_STATUS = 15'h0123;
+
+  task automatic busy_tracker();
+    logic [31:0] control;
+    for (int n = 0; n < 8; n++) begin
+      spi.write(TONE_CONFIG + 15'(n), {4'h0, 12'hFFF, 8'h00, 4'(2 * n + 1), 4'h1});
+    end
+    spi.write(COMMIT_CONTROL, 32'h0000_00FF);
+    repeat (10) begin
+      read_value(COMMIT_CONTROL, control);
+      if (!control[8]) begin
+        break;
+      end
+    end
+    if (control[8]) begin
+      fail("the commit of eight tones is still armed");
+    end
+    expect_read(TRACKER_STATUS, 32'h0000_FF00, 32'h0000_FF00, "tones enabled before the reset");
+  endtask
+
+  task automatic run_tracker_reset_sweep();
+    real phase_ns [5] = '{0.0, 2.5, 5.0, 7.5, 9.9};  // fall of rst_n after a rising smp_clk edge
+
+    watchdog_limit = $realtime + 2ms;
+    foreach (phase_ns[k]) begin
+      busy_tracker();
+      cycles(64);
+      @(posedge smp_clk);
+      #(phase_ns[k] * 1ns);
+      reset_pulse();
+      #(60ns);
+    end
+    cycles(100);
+    expect_read(ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the short resets");
+  endtask
+
   // RUN SELECTION
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1503,6 +1662,8 @@ module rsr_tb;
         "ring_reset_sweep": run_ring_reset_sweep();
         "dropped": run_dropped();
         "dropped_resets": run_dropped_resets();
+        "first_marker": run_first_marker();
+        "tracker_reset_sweep": run_tracker_reset_sweep();
         default: fail($sformatf("no sweep named %s", test));
       endcase
     end
