@@ -1,7 +1,6 @@
 // Input register stage for the digitizer bus.
 module rsr_capture (
   input  logic       clk,
-  input  logic       rst_n,
   input  logic [7:0] pad_i,
   input  logic [7:0] pad_q,
   input  logic       pad_marker,
@@ -10,17 +9,12 @@ module rsr_capture (
   output logic       cap_marker
 );
 
+  // No reset, so the sample that the timebase takes first after a reset
+  // keeps its marker along with its data
   always_ff @(posedge clk) begin
-    cap_i <= pad_i;
-    cap_q <= pad_q;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cap_marker <= 1'b0;
-    end else begin
-      cap_marker <= pad_marker;
-    end
+    cap_i      <= pad_i;
+    cap_q      <= pad_q;
+    cap_marker <= pad_marker;
   end
 
 endmodule

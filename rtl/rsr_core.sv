@@ -70,7 +70,6 @@ module rsr_core
 
   rsr_capture u_capture (
     .clk        (clk),
-    .rst_n      (dp_rst_n),
     .pad_i      (dig_i),
     .pad_q      (dig_q),
     .pad_marker (dig_marker),
