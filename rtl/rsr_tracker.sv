@@ -1162,9 +1162,26 @@ module rsr_tracker
 
   assign in_reset = ~rst_n;
 
+  // CYCLES SINCE RESET
+  // The write-back checks look back 7 cycles, but a 20 ns rst_n holds the
+  // datapath reset for only 3 cycles at the worst phase. They wait until 7
+  // cycles have passed, so they never see a start from before the reset.
+  logic [2:0] reset_age;  // saturates at 7
+  logic       history_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_age <= '0;
+    end else if (reset_age != 3'd7) begin
+      reset_age <= reset_age + 3'd1;
+    end
+  end
+
+  assign history_valid = reset_age == 3'd7;
+
   wait_limit: assert property (@(posedge clk) disable iff (in_reset) !start || head_age <= 4'd8);
-  write_back: assert property (@(posedge clk) disable iff (in_reset) !$past(start, 7) || (p7_valid && p7_tone == $past(head_tone, 7)));
-  write_origin: assert property (@(posedge clk) disable iff (in_reset) !p7_valid || $past(start, 7));
+  write_back: assert property (@(posedge clk) disable iff (in_reset) !history_valid || !$past(start, 7) || (p7_valid && p7_tone == $past(head_tone, 7)));
+  write_origin: assert property (@(posedge clk) disable iff (in_reset) !history_valid || !p7_valid || $past(start, 7));
   read_even: assert property (@(posedge clk) disable iff (in_reset) !start || even);
   write_odd: assert property (@(posedge clk) disable iff (in_reset) !p7_valid || !even);
   bus_odd: assert property (@(posedge clk) disable iff (in_reset) !spi_access || !even);
