@@ -52,7 +52,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": [
-      "+test=workload",
+      "+test=workload +then=record_pause",
       "+test=reset_alone +then=dropped_resets",
       "+test=reset_random +seed=3",
       "+test=reset_random +seed=8",

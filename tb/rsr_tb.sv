@@ -1629,6 +1629,86 @@ module rsr_tb;
     expect_read(ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the short resets");
   endtask
 
+  // RECORDER PAUSES
+  // Runs on from the workload with its eight tones at the shortest interval.
+  // The rings move to channels that no tone uses. A pause shorter than the
+  // record buffer may lose no record, and after a longer stall the losses
+  // must end with the first record frame, while the rings still drain.
+  localparam int SETTLE_CYCLES = 4096;
+  localparam int PAUSE_CYCLES = 2500;
+  localparam int PAUSE_WATCH = 8000;    // until the record buffer is back to its usual fill
+  localparam int STALL_CYCLES = 6000;
+  localparam int STALL_WATCH = 14000;   // likewise from full
+
+  task automatic run_record_pause();
+    logic [3:0]  channels [4] = '{4'd0, 4'd4, 4'd10, 4'd13};
+    logic [31:0] lost;
+    logic [31:0] earlier;
+    logic [31:0] later;
+    logic [31:0] count;
+    int          records;
+
+    watchdog_limit = $realtime + 2ms;
+    for (int b = 0; b < 4; b++) begin
+      if (!setup[QCFG_FIRST + b][0]) begin
+        fail($sformatf("ring %0d is not enabled in the case", b));
+        return;
+      end
+    end
+
+    // Records run past the case's model, so only the counts are judged.
+    recorder.checking = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      register_write(QCFG + 15'(b), {setup[QCFG_FIRST + b][31:12], channels[b], setup[QCFG_FIRST + b][7:0]});
+    end
+    cycles(SETTLE_CYCLES);
+    read_value(TRACKER_LOST, earlier);
+
+    // Short pause
+    rec_ready = 1'b0;
+    cycles(PAUSE_CYCLES);
+    rec_ready = 1'b1;
+    read_value(TRACKER_LOST, lost);
+    cycles(PAUSE_WATCH);
+    read_value(TRACKER_LOST, later);
+    $display("record_pause: %0d records lost in a pause of %0d cycles, %0d afterwards", lost - earlier, PAUSE_CYCLES,
+             later - lost);
+    if (later != earlier) begin
+      fail($sformatf("%0d records lost with a pause of %0d cycles, %0d of them with rec_ready high", later - earlier,
+                     PAUSE_CYCLES, later - lost));
+    end
+
+    // Long stall
+    earlier = later;
+    rec_ready = 1'b0;
+    cycles(STALL_CYCLES);
+    records = recorder.frames[4];
+    rec_ready = 1'b1;
+    while (recorder.frames[4] == records) begin
+      @(posedge smp_clk);
+    end
+    read_value(TRACKER_LOST, lost);
+    cycles(STALL_WATCH);
+    read_value(TRACKER_LOST, later);
+    $display("record_pause: %0d records lost up to the first record frame after a stall of %0d cycles, %0d later",
+             lost - earlier, STALL_CYCLES, later - lost);
+    if (lost == earlier) begin
+      fail($sformatf("a stall of %0d cycles lost no record", STALL_CYCLES));
+    end
+    if (later != lost) begin
+      fail($sformatf("%0d records lost after the first record frame that followed the stall", later - lost));
+    end
+
+    for (int b = 0; b < 4; b++) begin
+      read_value(QDROP + 15'(b), count);
+      if (count[15:0] != 0 || recorder.missing_blocks[b] != 0) begin
+        fail($sformatf("ring %0d discarded %0d blocks, the bus misses %0d", b, count[15:0],
+                       recorder.missing_blocks[b]));
+      end
+    end
+    check_traffic();
+  endtask
+
   // RUN SELECTION
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1664,6 +1744,7 @@ module rsr_tb;
         "dropped_resets": run_dropped_resets();
         "first_marker": run_first_marker();
         "tracker_reset_sweep": run_tracker_reset_sweep();
+        "record_pause": run_record_pause();
         default: fail($sformatf("no sweep named %s", test));
       endcase
     end
