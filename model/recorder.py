@@ -36,10 +36,15 @@ Checks
     ``check_quasar(blocks, frames, writer_gaps=True)`` and
     ``check_records(records, frames, lossless=True)`` compare the frames of
     one source with the model and return a list of error strings, empty when
-    they agree. Sources may be interleaved on the bus in any order, so each
-    source is checked on its own, with ``frames_of(frames, source)``.
-    ``check_sequence(frames, restarts)`` checks the sequence numbers of one
-    source.
+    they agree. Each source is checked on its own, with ``frames_of(frames,
+    source)``. ``check_sequence(frames, restarts)`` checks the sequence
+    numbers of one source.
+
+Arbitration
+    ``next_source(previous, last_ring, waiting)`` gives the framer's next
+    source. The rings take turns, and the record buffer gets a turn after
+    every quasar frame whenever it holds a record. ``check_order(frames,
+    waiting)`` checks that part of the rule on a frame list.
 """
 
 from collections import namedtuple
@@ -355,4 +360,39 @@ def check_sequence(frames, restarts=()):
         elif previous is not None and not frame.gap and frame.sequence != (previous + 1) % SEQUENCE_MODULO:
             errors.append("frame %d: sequence %d after %d" % (number, frame.sequence, previous))
         previous = frame.sequence
+    return errors
+
+
+# ARBITRATION
+
+def next_source(previous, last_ring, waiting):
+    """Source of the next frame, or None when no source holds data.
+
+    ``previous`` is the source of the last frame, ``last_ring`` that of the
+    last quasar frame, and ``waiting`` the set of sources holding data.
+    """
+    if RECORD_SOURCE in waiting and previous != RECORD_SOURCE:
+        return RECORD_SOURCE
+    for step in range(1, QUASARS + 1):
+        ring = (last_ring + step) % QUASARS
+        if ring in waiting:
+            return ring
+    return RECORD_SOURCE if RECORD_SOURCE in waiting else None
+
+
+def check_order(frames, waiting):
+    """Check the frame that follows each quasar frame while records wait.
+
+    ``waiting[k]`` is true when the record buffer held a record as frame k
+    ended. The bus does not show which rings held blocks, so only the
+    record buffer's turn is judged.
+    """
+    errors = []
+    for number, frame in enumerate(frames[:-1]):
+        if frame.source >= QUASARS or not waiting[number]:
+            continue
+        following = frames[number + 1].source
+        if next_source(frame.source, frame.source, {following, RECORD_SOURCE}) != following:
+            errors.append("frame %d: quasar %d follows quasar %d while records wait"
+                          % (number + 1, following, frame.source))
     return errors

@@ -41,6 +41,7 @@ TIGHT = [(1, 3, 0), (1, 8, 4), (1, 0, 8), (0, 3, 12)]
 TIGHT_CHANGED = [(1, 3, 0), (1, 8, 4), (1, 4, 8), (1, 3, 12)]
 CHANGE_FRAME = 600
 SECONDS = 41
+ORDER_MARGIN = 40  # bytes between the framer's choice and the end of a frame on the pins, with room to spare
 FIRST_SAMPLE = 99_990_000
 SAMPLES_PER_SECOND = 100_000_000
 
@@ -133,6 +134,8 @@ class Log:
         self.pairs = []
         self.marks = []
         self.records = []
+        self.record_marks = []
+        self.drop_marks = []
         self.drops = None
         self.pointers = None
         self.events = {}
@@ -148,7 +151,10 @@ class Log:
                 self.pairs.append((0, 0, 0))
             elif tag == "RECORD":
                 self.records.append(int(fields[1]))
-            elif tag in ("OUTRESET", "DPRESET", "RESUME", "CFGCHANGE"):
+                self.record_marks.append(len(self.pairs))
+            elif tag == "RECDROP":
+                self.drop_marks.append(len(self.pairs))
+            elif tag in ("OUTRESET", "DPRESET", "RESUME", "CFGCHANGE", "STALL", "READY"):
                 self.events[tag] = int(fields[1])
                 self.marks.append((len(self.pairs), tag))
             elif tag == "DROPS":
@@ -162,6 +168,8 @@ class Log:
             self.errors.append("a high byte was not sent on the rising edge of rec_clk")
         self.frames = recorder.parse_bus([(data, framed) for data, framed, _ in self.pairs])
         self.frame_marks = self._frame_positions()
+        self.frame_ends = [k for k in range(1, len(self.pairs) + 1)
+                           if self.pairs[k - 1][1] and (k == len(self.pairs) or not self.pairs[k][1])]
 
     def summary(self):
         quasar = sum(1 for f in self.frames if f.complete and f.source < recorder.QUASARS)
@@ -246,6 +254,36 @@ def received_ordinals(blocks, frames):
     return [by_time.get((f.payload[0] & 0x7FFFFFFF, f.payload[1])) for f in frames if f.complete]
 
 
+def check_order(log):
+    """Records committed well before a frame ends must be sent by the frame after it."""
+    committed = 0
+    sent = 0
+    waiting = []
+    for frame, end in zip(log.frames, log.frame_ends):
+        while committed < len(log.record_marks) and log.record_marks[committed] <= end - ORDER_MARGIN:
+            committed += 1
+        if frame.source == recorder.RECORD_SOURCE and frame.complete:
+            sent += frame.field + 1
+        waiting.append(committed > sent)
+    return recorder.check_order(log.frames, waiting)
+
+
+def check_stall_losses(log):
+    """Records may be dropped during a stall, but not after the first record frame that follows it."""
+    stalls = [pair for pair, tag in log.marks if tag == "STALL"]
+    returns = [pair for pair, tag in log.marks if tag == "READY" and stalls and pair >= stalls[-1]]
+    if not returns:
+        return ["rec_ready did not return after the stall"]
+    ends = [end for frame, end in zip(log.frames, log.frame_ends)
+            if end > returns[0] and frame.source == recorder.RECORD_SOURCE]
+    if not ends:
+        return ["no record frame after the stall"]
+    late = [pair for pair in log.drop_marks if pair > ends[0]]
+    if late:
+        return ["%d records dropped after the first record frame that followed the stall" % len(late)]
+    return []
+
+
 def scenario_normal(binary):
     frames = make_frames(1200, 1)
     path = BUILD / "normal.hex"
@@ -253,6 +291,7 @@ def scenario_normal(binary):
     log = Log(simulate(binary, path, ["+frames=1200"] + settings_word(SETTINGS)))
     blocks = recorder.quasar_blocks(frames, SETTINGS)
     errors = check_common(log, blocks, True, True, True)
+    errors += check_order(log)
     if log.drops and any(log.drops):
         errors.append("drop counts %s, expected none" % log.drops)
     if log.frames and any(not frame.complete for frame in log.frames):
@@ -292,6 +331,7 @@ def scenario_settings(binary):
 
     blocks = recorder.quasar_blocks(frames, settings)
     errors = check_common(log, blocks, True, True, True)
+    errors += check_order(log)
     for buffer in (0, 1):
         changed = [b for b in blocks[buffer] if b.frame >= CHANGE_FRAME]
         if not changed or not changed[0].gap:
@@ -321,6 +361,7 @@ def scenario_settings_stall(binary):
         dropped[buffer] = {b.ordinal for b in clean[buffer] if b.ordinal not in got}
     blocks = recorder.quasar_blocks(frames, settings, dropped=dropped)
     errors = check_common(log, blocks, True, True, False)
+    errors += check_order(log) + check_stall_losses(log)
     if log.drops is not None and log.drops[2] != len(dropped[2]):
         errors.append("quasar 2: drop count %d, %d blocks missing" % (log.drops[2], len(dropped[2])))
     restart = [b for b in clean[2] if b.frame >= change]
@@ -343,6 +384,7 @@ def scenario_stall(binary):
         dropped[buffer] = {b.ordinal for b in clean[buffer] if b.ordinal not in got}
     blocks = recorder.quasar_blocks(frames, SETTINGS, dropped=dropped)
     errors = check_common(log, blocks, True, True, False)
+    errors += check_order(log) + check_stall_losses(log)
     if log.drops is not None:
         for buffer in range(recorder.QUASARS):
             if log.drops[buffer] != len(dropped[buffer]):

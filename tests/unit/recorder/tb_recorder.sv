@@ -363,6 +363,10 @@ module tb_recorder;
     $display("STALL %0d", cycle);
   end
 
+  always @(posedge rec_ready) begin
+    $display("READY %0d", cycle);
+  end
+
   always @(rec_clk) begin
     if (rec_frame) begin
       $display("B %02x %0d", rec_data, rec_clk);
