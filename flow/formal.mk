@@ -8,7 +8,8 @@ GATE_TASKS := pfb fft quasar regs framer recorder_if
 # RELEASE 1.3 UNITS
 # Each unit that gained clock gates is taken from the release commit with a
 # _1_3 suffix on its module names, so that both versions fit in one miter.
-# The base revision is the one other RTL change since, and is carried over.
+# The base revision and the framer's arbitration are the other RTL changes
+# since, and are carried over.
 gate-equiv-release:
 	rm -rf $(GATE_EQUIV)/release_1_3
 	mkdir -p $(GATE_EQUIV)/release_1_3
@@ -20,6 +21,7 @@ gate-equiv-release:
 	done
 	sed -i "s/BASE_REVISION = 8'h01;/BASE_REVISION = 8'h02;/" $(GATE_EQUIV)/release_1_3/rsr_regs_1_3.sv
 	grep -q "BASE_REVISION = 8'h02;" $(GATE_EQUIV)/release_1_3/rsr_regs_1_3.sv
+	patch -s $(GATE_EQUIV)/release_1_3/rsr_framer_1_3.sv < tests/cases/gate_equiv/framer_arbitration.patch
 
 # GATE EQUIVALENCE
 # Every task must end in a proof. A failed or undecided task stops the target.

@@ -103,30 +103,38 @@ module rsr_framer
     available[RECORDS] = record_words[8:2] != 7'd0;
   end
 
-  // ROUND ROBIN
+  // ARBITRATION
+  // The rings are served in turn, and the record buffer gets a turn after
+  // every quasar frame whenever it holds a record. This keeps records at
+  // their production rate while the rings drain a backlog.
   op_t         state;
   logic [2:0]  frame_source;
+  logic [1:0]  last_ring;                          // ring of the last quasar frame
   logic [SOURCES-1:0] eligible;
+  logic        ring_valid;
+  logic [1:0]  ring_pick;
+  logic        record_turn;
   logic        pick_valid;
   logic [2:0]  pick;
 
   assign eligible = available & {SOURCES{ready & datapath_run & ~realign & (state == OP_IDLE)}};
 
   always_comb begin
-    pick_valid = 1'b0;
-    pick = 3'd0;
-    for (int k = SOURCES; k >= 1; k--) begin
-      int candidate;
-      candidate = int'(frame_source) + k;
-      if (candidate >= SOURCES) begin
-        candidate = candidate - SOURCES;
-      end
+    ring_valid = 1'b0;
+    ring_pick = 2'd0;
+    for (int k = QUASARS; k >= 1; k--) begin
+      logic [1:0] candidate;
+      candidate = last_ring + 2'(k);
       if (eligible[candidate]) begin
-        pick_valid = 1'b1;
-        pick = 3'(candidate);
+        ring_valid = 1'b1;
+        ring_pick = candidate;
       end
     end
   end
+
+  assign record_turn = eligible[RECORDS] & ((frame_source != 3'(RECORDS)) | ~ring_valid);
+  assign pick_valid = ring_valid | eligible[RECORDS];
+  assign pick = record_turn ? 3'(RECORDS) : {1'b0, ring_pick};
 
   // SEQUENCER
   logic        frame_gap;
@@ -179,6 +187,14 @@ module rsr_framer
       frame_sequence <= sequence_number[pick];
       frame_field <= (pick == 3'(RECORDS)) ? record_field : 3'd0;
       frame_words <= (pick == 3'(RECORDS)) ? {2'd0, record_field, 2'd0} + 7'd4 : BLOCK_WORDS;
+    end
+  end
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_ring <= 2'(QUASARS - 1);
+    end else if (!record_turn) begin
+      last_ring <= ring_pick;
     end
   end
 

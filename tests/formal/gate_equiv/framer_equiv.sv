@@ -90,6 +90,7 @@ module framer_equiv
     u_gated.record_commit == u_release.record_commit &&
     u_gated.quasar_commit == u_release.quasar_commit &&
     u_gated.frame_source == u_release.frame_source &&
+    u_gated.last_ring == u_release.last_ring &&
     u_gated.frame_gap == u_release.frame_gap &&
     u_gated.frame_sequence == u_release.frame_sequence &&
     u_gated.frame_field == u_release.frame_field &&
