@@ -125,7 +125,7 @@ module rsr_framer
     for (int k = QUASARS; k >= 1; k--) begin
       logic [1:0] candidate;
       candidate = last_ring + 2'(k);
-      if (eligible[candidate]) begin
+      if (eligible[{1'b0, candidate}]) begin
         ring_valid = 1'b1;
         ring_pick = candidate;
       end
