@@ -8,8 +8,8 @@ GATE_TASKS := pfb fft quasar regs framer recorder_if
 # RELEASE 1.3 UNITS
 # Each unit that gained clock gates is taken from the release commit with a
 # _1_3 suffix on its module names, so that both versions fit in one miter.
-# The base revision and the framer's arbitration are the other RTL changes
-# since, and are carried over.
+# The base revision, STATUS DROPPED and the framer's arbitration are the
+# other RTL changes since, and are carried over.
 gate-equiv-release:
 	rm -rf $(GATE_EQUIV)/release_1_3
 	mkdir -p $(GATE_EQUIV)/release_1_3
@@ -19,8 +19,9 @@ gate-equiv-release:
 	    $(GATE_EQUIV)/release_1_3/$$name.sv > $(GATE_EQUIV)/release_1_3/$${name}_1_3.sv || exit 1; \
 	  rm $(GATE_EQUIV)/release_1_3/$$name.sv; \
 	done
-	sed -i "s/BASE_REVISION = 8'h01;/BASE_REVISION = 8'h02;/" $(GATE_EQUIV)/release_1_3/rsr_regs_1_3.sv
-	grep -q "BASE_REVISION = 8'h02;" $(GATE_EQUIV)/release_1_3/rsr_regs_1_3.sv
+	sed -i "s/BASE_REVISION = 8'h01;/BASE_REVISION = 8'h03;/" $(GATE_EQUIV)/release_1_3/rsr_regs_1_3.sv
+	grep -q "BASE_REVISION = 8'h03;" $(GATE_EQUIV)/release_1_3/rsr_regs_1_3.sv
+	patch -s $(GATE_EQUIV)/release_1_3/rsr_regs_1_3.sv < tests/cases/gate_equiv/regs_dropped.patch
 	patch -s $(GATE_EQUIV)/release_1_3/rsr_framer_1_3.sv < tests/cases/gate_equiv/framer_arbitration.patch
 
 # GATE EQUIVALENCE

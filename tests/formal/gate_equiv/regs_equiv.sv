@@ -14,6 +14,7 @@ module regs_equiv
   input logic [31:0]           tracker_rdata,
   input logic                  smp_valid,
   input logic [63:0]           now_time,
+  input logic [QUASARS-1:0]    drop,
   input logic [16*QUASARS-1:0] drop_count
 );
 
@@ -59,6 +60,7 @@ module regs_equiv
     .tracker_rdata  (tracker_rdata),
     .smp_valid      (smp_valid),
     .now_time       (now_time),
+    .drop           (drop),
     .drop_count     (drop_count),
     .cfg_enable     (cfg_enable[0]),
     .cfg_channel    (cfg_channel[0]),
@@ -87,6 +89,7 @@ module regs_equiv
     .tracker_rdata  (tracker_rdata),
     .smp_valid      (smp_valid),
     .now_time       (now_time),
+    .drop           (drop),
     .drop_count     (drop_count),
     .cfg_enable     (cfg_enable[1]),
     .cfg_channel    (cfg_channel[1]),
@@ -128,7 +131,8 @@ module regs_equiv
     u_gated.out_hold == u_release.out_hold &&
     u_gated.bus_timeouts == u_release.bus_timeouts &&
     u_gated.scratch == u_release.scratch &&
-    u_gated.snapshot_sample == u_release.snapshot_sample;
+    u_gated.snapshot_sample == u_release.snapshot_sample &&
+    u_gated.dropped == u_release.dropped;
 
   // CHECKS
   // Both units start from the same state, and after the first edge they must
