@@ -62,7 +62,7 @@
       "+test=dumps",
       "+test=first_access +then=spi_reset_sweep",
       "+test=soft_reset +seed=2 +then=ring_reset_sweep",
-      "+test=early_marker",
+      "+test=early_marker +then=short_frame",
       "+test=saturation +then=tracker_reset_sweep"
     ]
   },

@@ -1709,6 +1709,144 @@ module rsr_tb;
     check_traffic();
   endtask
 
+  // ONE-SAMPLE FRAME AT A BLOCK START
+  // Ring 0 takes channel 0, and a marker on the second sample after a
+  // datapath reset cuts the first frame to that one sample. Channel 0 then
+  // reaches the writer on two consecutive cycles as the first block starts.
+  // A pass with the usual marker gives the channel-0 pair of every frame,
+  // which the blocks of the cut pass must carry in order after their two
+  // time words.
+  localparam int SHORT_LEAD = 12;      // zeros that put the marker on the second sample after the reset
+  localparam int SHORT_BLOCKS = 4;     // ring 0 blocks judged after the cut
+  localparam int SHORT_CYCLES = 9800;  // long enough for those blocks, too short for a fifth
+
+  typedef struct {
+    logic [15:0] header;
+    logic [31:0] payload [66];
+  } ring_frame_t;
+
+  task automatic take_frames(input int ring, output ring_frame_t frames [$]);
+    ring_frame_t frame;
+    frames.delete();
+    for (int f = 0; f < recorder.kept_headers.size(); f++) begin
+      if (int'(recorder.kept_headers[f][11:9]) == ring) begin
+        frame.header = recorder.kept_headers[f];
+        for (int k = 0; k < 66; k++) begin
+          frame.payload[k] = recorder.kept_words[66 * f + k];
+        end
+        frames.push_back(frame);
+      end
+    end
+  endtask
+
+  // Pair m of a block, two to a data word with the earlier one low
+  function automatic logic [15:0] pair_of(input ring_frame_t frame, input int m);
+    return m % 2 == 0 ? frame.payload[2 + m / 2][15:0] : frame.payload[2 + m / 2][31:16];
+  endfunction
+
+  task automatic run_short_frame();
+    ring_frame_t frames [$];
+    ring_frame_t second [$];
+    logic [15:0] reference [longint];  // channel-0 pair by frame since the marker
+    longint      leading;              // channel-0 samples ahead of the marker in the first block
+    longint      frame;
+    logic [31:0] sample;
+    logic [4:0]  sequence_number;
+    int          compared;
+    int          bad;
+
+    register_write(QCFG, 32'h0002_0001);
+    register_write(QCFG + 15'd1, 32'h0002_0801);
+    register_write(QCFG + 15'd2, 32'h0002_0501);
+    register_write(QCFG + 15'd3, 32'h0002_0A01);
+
+    // Reference pass
+    soft_reset_at(digitizer.cycle + CTRL_LEAD + 16, 32'h1);
+    recorder.kept_headers.delete();
+    recorder.kept_words.delete();
+    recorder.keep_quasar = 1'b1;
+    wait_cycle(digitizer.cycle + SHORT_CYCLES + BLOCK_CYCLES);
+    recorder.keep_quasar = 1'b0;
+    take_frames(0, frames);
+    if (frames.size() < SHORT_BLOCKS + 1 || frames[1].payload[0] != 32'd1) begin
+      fail($sformatf("the reference pass gave %0d ring 0 blocks", frames.size()));
+      return;
+    end
+    leading = 128 - longint'(frames[1].payload[1]) / 16;
+    foreach (frames[f]) begin
+      for (int m = 0; m < 128; m++) begin
+        frame = f == 0 ? m - leading : longint'(frames[f].payload[1]) / 16 + m;
+        if (frame >= 0) begin
+          reference[frame] = pair_of(frames[f], m);
+        end
+      end
+    end
+
+    // Cut pass
+    // The marker comes before the first block starts, and that block holds
+    // one frame less after it. The recorder's block checks expect neither,
+    // so they pause and ring 0 is judged here.
+    soft_reset_at(digitizer.cycle + CTRL_LEAD + 16, 32'h1);
+    digitizer.restart(SHORT_LEAD);
+    recorder.checking = 1'b0;
+    recorder.kept_headers.delete();
+    recorder.kept_words.delete();
+    recorder.keep_quasar = 1'b1;
+    wait_cycle(digitizer.cycle + SHORT_CYCLES);
+    recorder.keep_quasar = 1'b0;
+    recorder.checking = 1'b1;
+    take_frames(0, frames);
+    take_frames(1, second);
+    // Channel 8 leaves the FFT second, so only a one-sample frame keeps it
+    // out of the first block of ring 1.
+    if (second.size() < 2 || second[1].payload[0] != 32'd1 || second[1].payload[1] != 32'd2048) begin
+      fail("the second block of ring 1 is not at 1.2048, so the first frame was not one sample long");
+      return;
+    end
+    if (frames.size() < SHORT_BLOCKS) begin
+      fail($sformatf("ring 0 sent %0d of %0d blocks", frames.size(), SHORT_BLOCKS));
+    end
+
+    // Every block in order, each with its time words and the pairs of its frames
+    compared = 0;
+    foreach (frames[f]) begin
+      sample = f == 0 ? 32'd0 : 32'd2032 + 32'(2048 * (f - 1));
+      if (frames[f].header[8] != (f == 0)) begin
+        fail($sformatf("ring 0 frame %0d has gap flag %0d", f, frames[f].header[8]));
+      end
+      if (f > 0 && frames[f].header[7:3] != sequence_number + 5'd1) begin
+        fail($sformatf("ring 0 frame %0d has sequence %0d after %0d", f, frames[f].header[7:3],
+                       sequence_number));
+      end
+      sequence_number = frames[f].header[7:3];
+      if (frames[f].payload[0] != {f == 0, 31'd1} || frames[f].payload[1] != sample) begin
+        fail($sformatf("ring 0 frame %0d starts with 0x%08x 0x%08x, expected block 1.%0d", f,
+                       frames[f].payload[0], frames[f].payload[1], sample));
+        continue;
+      end
+      bad = 0;
+      for (int m = f == 0 ? 1 : 0; m < 128; m++) begin
+        frame = f == 0 ? m - 1 : longint'(sample) / 16 + m;
+        if (frame < rsr_pkg::TAPS) begin
+          continue;
+        end
+        if (!reference.exists(frame)) begin
+          fail($sformatf("no reference pair for frame %0d", frame));
+          break;
+        end
+        if (pair_of(frames[f], m) != reference[frame]) begin
+          if (bad == 0) begin
+            fail($sformatf("ring 0 block 1.%0d pair %0d is 0x%04x, frame %0d had 0x%04x", sample, m,
+                           pair_of(frames[f], m), frame, reference[frame]));
+          end
+          bad++;
+        end
+        compared++;
+      end
+    end
+    $display("short_frame: %0d ring 0 blocks, %0d pairs compared", frames.size(), compared);
+  endtask
+
   // RUN SELECTION
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1745,6 +1883,7 @@ module rsr_tb;
         "first_marker": run_first_marker();
         "tracker_reset_sweep": run_tracker_reset_sweep();
         "record_pause": run_record_pause();
+        "short_frame": run_short_frame();
         default: fail($sformatf("no sweep named %s", test));
       endcase
     end

@@ -26,6 +26,7 @@ module rsr_tb_recorder #(
   logic cut_once = 1'b0;         // a quasar block whose frame was cut may not be sent again
   logic checking = 1'b1;         // compare payloads and flags
   logic loose_records = 1'b0;    // records may be skipped, as after a full buffer or a framer reset
+  logic keep_quasar = 1'b0;      // keep every quasar frame that completes
   logic records_closed = 1'b0;   // no record may arrive
   logic gaps_allowed = 1'b0;
   int   cuts_allowed = 0;
@@ -50,6 +51,8 @@ module rsr_tb_recorder #(
   int     records_missing = 0;
   longint last_gap_frame [SOURCES];  // marker frame of the last gap seen, for the recovery check
   logic   delivered [4][MAX_FRAMES];
+  logic [15:0] kept_headers [$];
+  logic [31:0] kept_words [$];       // 66 payload words of each kept frame
   longint frame_now = -1;            // marker frame count of the digitizer
 
   // PER SOURCE STATE
@@ -318,6 +321,13 @@ module rsr_tb_recorder #(
     end
     seen[source] = 1'b1;
     last_sequence[source] = sequence_number;
+
+    if (source < 4 && keep_quasar) begin
+      kept_headers.push_back(header);
+      for (int k = 0; k < 66; k++) begin
+        kept_words.push_back(payload(k));
+      end
+    end
 
     if (source < 4) begin
       if (header[2:0] != 3'd0) begin
