@@ -8,8 +8,8 @@ GATE_TASKS := pfb fft quasar regs framer recorder_if
 # RELEASE 1.3 UNITS
 # Each unit that gained clock gates is taken from the release commit with a
 # _1_3 suffix on its module names, so that both versions fit in one miter.
-# The base revision, STATUS DROPPED and the framer's arbitration are the
-# other RTL changes since, and are carried over.
+# The base revision, STATUS DROPPED, the writer's deferred data word and the
+# framer's arbitration are the other RTL changes since, and are carried over.
 gate-equiv-release:
 	rm -rf $(GATE_EQUIV)/release_1_3
 	mkdir -p $(GATE_EQUIV)/release_1_3
@@ -23,6 +23,7 @@ gate-equiv-release:
 	grep -q "BASE_REVISION = 8'h03;" $(GATE_EQUIV)/release_1_3/rsr_regs_1_3.sv
 	patch -s $(GATE_EQUIV)/release_1_3/rsr_regs_1_3.sv < tests/cases/gate_equiv/regs_dropped.patch
 	patch -s $(GATE_EQUIV)/release_1_3/rsr_framer_1_3.sv < tests/cases/gate_equiv/framer_arbitration.patch
+	patch -s -d $(GATE_EQUIV)/release_1_3 < tests/cases/gate_equiv/writer_deferred_word.patch
 
 # GATE EQUIVALENCE
 # Every task must end in a proof. A failed or undecided task stops the target.

@@ -157,19 +157,46 @@ module rsr_quasar_writer (
     early_pair <= {small_q, small_i};
   end
 
+  // DEFERRED DATA WORD
+  // After a one-sample frame the second sample of a block can arrive in the
+  // cycle of the sample word. Its pair is held for one cycle and its word
+  // written after the sample word. The pair register loads on every sample
+  // word, so its gate opens on a flop and stays off the match path.
+  logic        data_late;
+  logic [15:0] late_pair;
+  logic        late_clk;
+
+  rsr_clock_gate u_late_gate (
+    .clk       (clk),
+    .enable    (time_pending),
+    .test_en   (cg_test_en),
+    .gated_clk (late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
+    if (time_pending) begin
+      late_pair <= {small_q, small_i};
+    end
+  end
+
   // WRITE PORT
   // The seconds word goes first, straight from the stream, and the sample
   // word one cycle later from the frame register.
   logic        commit_pending;
+  logic        any_write;
+
+  assign any_write = write_time | time_pending | data_write | data_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_pending <= 1'b0;
+      data_late <= 1'b0;
       wen <= 1'b0;
       commit_pending <= 1'b0;
     end else begin
       time_pending <= write_time;
-      wen <= write_time | time_pending | data_write;
+      data_late <= data_write & time_pending;
+      wen <= any_write;
       commit_pending <= data_write & (sample_count == 7'd127);
     end
   end
@@ -178,7 +205,7 @@ module rsr_quasar_writer (
 
   rsr_clock_gate u_write_gate (
     .clk       (clk),
-    .enable    (write_time | time_pending | data_write),
+    .enable    (any_write),
     .test_en   (cg_test_en),
     .gated_clk (write_clk)
   );
@@ -189,6 +216,8 @@ module rsr_quasar_writer (
       wdata <= {gap, ch_seconds};
     end else if (time_pending) begin
       wdata <= frame_sample;
+    end else if (data_late) begin
+      wdata <= {late_pair, early_pair};
     end else begin
       wdata <= {small_q, small_i, early_pair};
     end
@@ -200,7 +229,7 @@ module rsr_quasar_writer (
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_addr <= 11'd0;
-    end else if (write_time || time_pending || data_write) begin
+    end else if (any_write) begin
       write_addr <= write_addr + 11'd1;
     end
   end
@@ -226,7 +255,7 @@ module rsr_quasar_writer (
 
   // ASSERTIONS
   write_sources_exclusive : assert property (@(posedge clk) disable iff (!rst_n)
-    !(write_time & time_pending) && !(write_time & data_write) && !(time_pending & data_write));
+    !(write_time & time_pending) && !(write_time & data_write) && !(data_late & (write_time | data_write)));
 
   whole_block_committed : assert property (@(posedge clk) disable iff (!rst_n)
     !commit_pending || write_addr == commit_ptr + BLOCK_WORDS);

@@ -90,6 +90,8 @@ module quasar_equiv
       u_gated.g_lane[j].u_writer.drop_count == u_release.g_lane[j].u_writer.drop_count &&
       u_gated.g_lane[j].u_writer.early_pair == u_release.g_lane[j].u_writer.early_pair &&
       u_gated.g_lane[j].u_writer.time_pending == u_release.g_lane[j].u_writer.time_pending &&
+      u_gated.g_lane[j].u_writer.data_late == u_release.g_lane[j].u_writer.data_late &&
+      u_gated.g_lane[j].u_writer.late_pair == u_release.g_lane[j].u_writer.late_pair &&
       u_gated.g_lane[j].u_writer.wen == u_release.g_lane[j].u_writer.wen &&
       u_gated.g_lane[j].u_writer.commit_pending == u_release.g_lane[j].u_writer.commit_pending &&
       u_gated.g_lane[j].u_writer.waddr == u_release.g_lane[j].u_writer.waddr &&
