@@ -64,7 +64,10 @@ A kept block is written in this order:
    loaded on ``ch_first``. That register still holds the right frame even
    when the first sample sat in slot 15.
 3. Every second sample completes a data word with the sample held from the
-   one before.
+   one before. After a one-sample frame at the first marker (Channelizer
+   notes) the second sample of a block can come in the cycle of the sample
+   word. Its data word is then held for one cycle and written after the
+   sample word.
 4. The commit pointer moves to the write address after word 65 on the same
    edge that writes word 65 into the macro, so the framer never sees a
    commit ahead of its data.
@@ -80,8 +83,11 @@ value. No adder wider than eight bits is on the path.
 Framer
 ------
 
-The framer serves five sources in turn: the four ring buffers and the record
-buffer. A source is eligible when it holds a committed block or at least one
+The framer serves five sources: the four ring buffers in turn, and the
+record buffer after every quasar frame whenever it holds a whole record. With
+no ring eligible, the record buffer is served again. This keeps the records
+at their production rate while the rings drain a backlog, which a plain turn
+of five sources does not (Bandwidth). A source is eligible when it holds a committed block or at least one
 whole record, synchronized ``rec_ready`` is high, the datapath is out of reset
 and no frame is in progress.
 
@@ -188,9 +194,15 @@ the header and one idle word for every frame.
      - 41.80 M words/s (83.6%)
 
 The worst case for records is one record a frame. Records that wait behind
-quasar frames share a header, up to eight a frame, which brings them down to
-12.9 M words/s. The remaining 8.2 M words/s is what drains the buffers after a
-stall.
+quasar frames share a header, up to eight a frame. While the rings drain a
+backlog, a round is four quasar frames of 134 cycles, each followed by a
+record frame of 8n + 2 cycles for n records. With eight tones at the
+shortest interval (8 records every 256 ``out_clk`` cycles) the round settles
+near 725 cycles with about 5.7 records a frame, and the records take
+13.05 M words/s. The remaining 10.8 M words/s is what drains the ring
+buffers after a stall. A record frame of eight after a quasar frame takes
+200 cycles in all, in which 6.25 records are produced, so the record buffer
+never falls behind.
 
 Recorder stall
 --------------
@@ -205,10 +217,16 @@ of whole blocks) has this outcome:
 - The record buffer fills to 64 records, and the tracker skips and flags
   records in the same way.
 - When ``rec_ready`` returns, the backlog drains at the spare rate. With
-  records at their highest rate, four full rings take about 1 ms to drain.
+  records at their highest rate, four full rings and a full record buffer
+  take about 0.75 ms to drain.
+- Records are lost only until the first record frame after the stall has
+  gone out. From then on the record buffer gains about 1.75 records of room
+  for every quasar frame and is back to its usual fill within about
+  6,600 cycles (133 us).
 - Once a ring has sent its first block after the stall, it loses no more
-  blocks. A round of the five sources takes at most 602 ``out_clk`` cycles,
-  and a ring starts a block only every 1,024.
+  blocks. A round of the four rings, each followed by a full record frame,
+  takes at most 800 ``out_clk`` cycles, and a ring starts a block only every
+  1,024.
 
 Recorder output
 ---------------
@@ -230,9 +248,10 @@ Clock gates
 These register groups are clocked through ``rsr_clock_gate``:
 
 - in each quasar lane, the write port registers (42 flops), the held sample
-  of a pair (16 flops) and the drop counter (16 flops),
+  of a pair (16 flops), the sample held for a deferred data word (16 flops)
+  and the drop counter (16 flops),
 - in the framer, each source's read data register (32 flops each) and the
-  frame registers loaded at the start of a frame (19 flops).
+  frame registers loaded at the start of a frame (21 flops).
 
 For the lanes' gates, ``rsr_quasar`` has a ``cg_test_en`` input beyond the
 ports in the Design notes. It is tied to the same test enable as every other

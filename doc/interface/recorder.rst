@@ -135,13 +135,17 @@ Flow control
 - A frame can still begin up to 8 ``rec_clk`` cycles after ``rec_ready``
   falls at the pin. After lowering ``rec_ready`` the recorder must therefore
   accept up to 141 more words.
-- The five sources are served in turn. Frames of one source arrive in order,
-  and the interleaving of sources carries no meaning.
+- The four ring buffers are served in turn, and after every quasar frame the
+  record buffer is served whenever it holds a whole record. Frames of one
+  source arrive in order, and the interleaving of sources carries no
+  meaning.
 - A record frame carries every whole record waiting in the record buffer, up
   to eight.
 
 While ``rec_ready`` is high no data is lost. A ring buffer holds 15 whole
-blocks (307.2 us), and the record buffer holds 64 records.
+blocks (307.2 us), and the record buffer holds 64 records. After a longer
+stall, records are lost only until the first record frame after it has gone
+out.
 
 Gaps, losses and resets
 ~~~~~~~~~~~~~~~~~~~~~~~
