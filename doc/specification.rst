@@ -1009,35 +1009,35 @@ Verification
 The top-level testbench (``tb/``) drives the pins of ``donegal_rsr`` and
 checks the recorder bus against the chip model, with the cases in
 ``tests/cases/``. Sign-off runs it on the RTL and on both netlists. A run is
-chosen by ``+test``. Sign-off takes at most twelve runs, so the two reset
-sweeps follow the run whose subject they extend, named by ``+then``, and
-start from the state that run ends in.
+chosen by ``+test``. Sign-off takes at most twelve runs, so the sweeps and
+the later cases follow a run, named by ``+then``, and start from the state
+that run ends in.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Checks
-   * - ``workload``
-     - one sample a cycle and no loss with ``rec_ready`` high, blocks and records against the model
-   * - ``reset_alone``
-     - each reset alone in mid-traffic with REVISION read after each, and a write that overlaps ``rst_n``
+   * - ``workload``, then ``record_pause``
+     - one sample a cycle and no loss with ``rec_ready`` high, blocks and records against the model, then recorder pauses with eight tones at the shortest interval
+   * - ``reset_alone``, then ``dropped_resets``
+     - each reset alone in mid-traffic with REVISION read after each, and a write that overlaps ``rst_n``, then DROPPED across every reset
    * - ``reset_random``, seeds 3 and 8
      - resets of every kind at random times from a random start state, after a spell in test mode
-   * - ``stall``
-     - ``rec_ready`` low for 400 us, discards and lost records against the bus, recovery
-   * - ``spi``
-     - aborted frames, extra ``spi_sck`` edges, the time snapshot, QCFG changes, a write to REVISION that changes no register
+   * - ``stall``, then ``dropped``
+     - ``rec_ready`` low for 400 us, discards and lost records against the bus, recovery, then DROPPED against single discards and STATUS reads
+   * - ``spi``, then ``first_marker``
+     - aborted frames, extra ``spi_sck`` edges, the time snapshot, QCFG changes, a write to REVISION that changes no register, then a marker on the first sample after each reset
    * - ``retune``, ``dumps``
      - commits and retunes, the dump schedule with short recorder pauses
    * - ``first_access``, then ``spi_reset_sweep``
      - the first access after each reset, then the chip reset and the SPI clear across the SPI handshake
    * - ``soft_reset``, seed 2, then ``ring_reset_sweep``
      - soft resets at random times in mid-traffic, then across the ring commit
-   * - ``early_marker``
-     - markers that cut frames short, with drops and records against the model
-   * - ``saturation``
-     - the FFT and every requantizer past both limits
+   * - ``early_marker``, then ``short_frame``
+     - markers that cut frames short, with drops and records against the model, then a one-sample frame at the start of a block
+   * - ``saturation``, then ``tracker_reset_sweep``
+     - the FFT and every requantizer past both limits, then 20 ns chip resets with both state banks busy
 
 The sweeps apply each reset at its minimum length: ``rst_n`` low for 20 ns,
 ``spi_cs_n`` high for 40 ns and the soft resets for their 16 cycles.
@@ -1066,6 +1066,23 @@ The sweeps apply each reset at its minimum length: ``rst_n`` low for 20 ns,
   between resets or completed between datapath resets, QDROP stays at zero,
   and the blocks after the sweep match the model.
 
+- ``first_marker`` gives chip resets of 20 and 60 ns and a datapath soft
+  reset, each with no marker, with one on the first sample and with one on
+  the next sample. A marker on the first sample must make it sample 0 of
+  second 1 with ALIGNED set, and one on the next sample must make that
+  sample the first of second 1.
+- ``short_frame`` puts ring 0 on channel 0 and the first marker after a
+  datapath soft reset on the second sample, so channel 0 reaches the writer
+  on two consecutive cycles as a block starts. Every block of ring 0 must
+  hold its time words and the pairs of its 128 frames in order, as in a
+  pass without the cut.
+- ``record_pause`` moves the rings to channels that no tone uses and lowers
+  ``rec_ready`` for 2,500 cycles, after which no record may be lost, and
+  then for 6,000, after which losses must end with the first record frame.
+- ``tracker_reset_sweep`` lowers ``rst_n`` for 20 ns at five phases of
+  ``smp_clk`` while eight tones keep both state banks busy. No assertion may
+  fail.
+
 ``tests/formal/queue_overwrite`` proves on the tracker that a write into a
 queue entry without an accepted push never reaches a sample that is still
 to be read. It covers the surviving mutant of the entry write enable.
@@ -1093,12 +1110,17 @@ These are not covered:
   the bench sees neither cycle from the pins. It finds a discard that no
   read reports, and a discard reported twice,
 - a discard at chip level while its QDROP count is saturated. The unit bench
-  covers the writer, and equivalence with the patched RTL covers the path
-  from its discard output to DROPPED,
+  covers the writer alone,
 - bit 27 and above of ``sample``, which are set only when markers stop for
   1.34 s or more, far beyond a bench run,
 - the record buffer in ``ring_reset_sweep``, because ``soft_reset`` ends with
-  the tracker reset and no tone running.
+  the tracker reset and no tone running,
+- rings 2 and 3 in the cut pass of ``short_frame``, whose blocks the
+  recorder's own checks skip while the first block is one frame short,
+- record contents in ``record_pause``, which runs past the case's model and
+  judges only RECORDS_LOST, QDROP and the blocks missing on the bus. It
+  uses the case's sample pattern, because the digitizer's random data also
+  sends random markers.
 
 Status
 ------
@@ -1111,7 +1133,12 @@ the RTL, on register groups that load rarely or only on a valid pipeline
 stage, each proved against release 1.3's RTL (runs/gates_1_4), to bring
 the sign-off power from 98.7 mW to at most 93.8 mW and the clock group
 from 19.1 mW to at most 17.0 mW. Its release build reads 89.4 and 16.4 mW
-(runs/final11). The routed chip and its sign-off runs called for changes to the
+(runs/final11). Release 1.5 puts STATUS DROPPED into the RTL, sets BASE to
+0x03 and mends four faults found at the pins: the marker of the first
+sample after a reset, a data word that met the sample word in a quasar
+writer after a one-sample frame, the framer's turn for the record buffer,
+and two tracker assertions after a short reset (runs/final13/record.rst).
+The routed chip and its sign-off runs called for changes to the
 flow scripts only (runs/final1/record.rst). From the freeze on, a change to
 ``rtl/`` needs a reason from a report, a review finding or a failing test,
 and is recorded in ``runs/`` with that reason. The sizes in this document
