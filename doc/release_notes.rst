@@ -6,6 +6,36 @@ record in ``runs/`` holds its figures, and ``runs/signoff.csv`` holds the
 figures of each configuration's last recorded sign-off run. The README
 gives the current release.
 
+Release 1.5
+-----------
+
+Release 1.5 is a new layout with release 1.4.1's function: STATUS DROPPED
+is built from the RTL, and REVISION reads 0x0000_0300. It mends four faults
+found at the pins of release 1.4.1, each with a case of the top-level bench
+that fails on release 1.4.1's RTL and passes on release 1.5's:
+
+- A marker on the first sample after a chip reset or a datapath soft reset
+  was lost, because the capture flop of ``dig_marker`` was reset while the
+  data flops were not. The flop now has no reset (``first_marker``).
+- After a one-sample frame at the first marker, a channel could reach its
+  quasar writer on two consecutive cycles as a block started. The sample
+  word and the first data word met on the write port, the block was
+  committed one word short, and the framer then sent stale frames of that
+  ring until the next reset. The data word is now held for one cycle and
+  written after the sample word (``short_frame``).
+- While the rings drained a backlog, the framer's plain turn of five
+  sources served records slower than eight tones at the shortest interval
+  produce them, so records were lost with ``rec_ready`` high after a pause
+  of 20 us or more. The record buffer now gets a turn after every quasar
+  frame (``record_pause``).
+- The tracker's ``write_back`` and ``write_origin`` assertions looked back
+  7 cycles, past the 3 cycles of datapath reset that a 20 ns ``rst_n``
+  gives, and failed after such a reset. They now wait 7 cycles after a
+  reset (``tracker_reset_sweep``).
+
+Its release build (``runs/final13``) is in progress, so release 1.5 is not
+yet signed off.
+
 Release 1.4.1
 -------------
 
@@ -19,7 +49,9 @@ clusters 4 and 8 are used, 1,486 stay free. Its release build, one
 uninterrupted ``make signoff`` of 5c1f0c4 from an empty build, gave SIGNOFF
 PASS for both configurations, and the release runs on d8dc4ee passed 30 and
 32 checks (``runs/final12/record.rst``). Release 1.4.1 is signed off as
-d8dc4ee.
+d8dc4ee. Its change list, patch, design file, fingerprint, configuration and
+targets (``flow/metal1.mk``) stay in the tree outside the build and CI, and
+run at d8dc4ee.
 
 Releases 1.0 to 1.4
 -------------------
