@@ -493,6 +493,17 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - 59,107, 10 spares used
      - ``final12/record.rst``
+   * - release build of release 1.5 (``final13``), in progress
+     - RTL and flow of 755cbbd
+     - ECO round 5 of 6 at 23:40, not signed off
+     - +0.001 after round 5's repair (estimated wires), -0.483 on round 5's extraction
+     - not measured
+     - +0.055 (func, slow, round 5)
+     - 0 (global route)
+     - 0 router and 0 antenna violations after detailed route
+     - 3.86
+     - not counted yet
+     - ``final13/record.rst``
 
 The rec_clk figures are the nine DDR recorder outputs, which cannot be judged
 before the clock tree: with ideal clocks the forwarded clock has no latency,

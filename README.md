@@ -83,14 +83,21 @@ Closed:
   recorder unit bench and model take the framer's new turn.
 - The documents give ten rules that a reader at the pins needed, and state
   the repaired behaviour (`doc/`).
-- `signoff/pending` holds no row, and no limit is eased.
+- `signoff/pending` holds no row, and no limit is eased. CI (`.ci/run`)
+  passed on e3dde73 in 29 min 30 s with an empty HOME on 4 threads, beside
+  the release build; later commits change only records, documents and this
+  file.
 
 Open:
 - Release 1.5 is not signed off. Its release build (`make signoff
   RUN=final13 SIGNOFF_FLAGS=--record THREADS=8` of the RTL and flow of
   755cbbd, from an empty build in a fresh checkout) has routed the chip with
-  no router or antenna violation and +1.802 ns of setup at global route,
-  and is in its ECO rounds.
+  no router or antenna violation and +1.802 ns of setup at global route.
+  Its ECO rounds had not settled by round 5: each repair reaches a positive
+  slack, and the next extraction reads a miss again (-0.483 ns before round
+  5). The latest ordinary sink is at 3.476 ns, 24 ps under the limit. The
+  setup ECO, finishing, own checks and sign-off have not run
+  (`runs/final13/record.rst`).
 - The bench cannot tell which of two reads reports a discard in the cycle
   of the first, and reaches a saturated QDROP count only in the writer's
   unit bench. `short_frame` leaves rings 2 and 3 unchecked in its cut pass,
