@@ -495,7 +495,7 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - ``final12/record.rst``
    * - release build of release 1.5 (``final13``), in progress
      - RTL and flow of 755cbbd
-     - ECO round 5 of 6 at 23:40, not signed off
+     - ECO round 5 of 6 at 23:35, not signed off
      - +0.001 after round 5's repair (estimated wires), -0.483 on round 5's extraction
      - not measured
      - +0.055 (func, slow, round 5)

@@ -13,7 +13,7 @@ started in a fresh checkout with an empty build folder, on 8 threads::
    make signoff RUN=final13 SIGNOFF_FLAGS=--record THREADS=8
 
 It started at 19:12 and had not ended when this record was written
-(23:40), so release 1.5 is not signed off. A first start at 19:03 was
+(23:35), so release 1.5 is not signed off. A first start at 19:03 was
 stopped in its tree stage, because the framer's ring index then gained a
 width fix for lint (same logic, new file content).
 
@@ -42,7 +42,7 @@ Stages so far
      - 23:21
      - see below
    * - ECO round 5
-     - running at 23:40
+     - running at 23:35
      -
 
 Release 1.4's build took 36 minutes for its four ECO rounds; this one took
