@@ -33,8 +33,9 @@ that fails on release 1.4.1's RTL and passes on release 1.5's:
   gives, and failed after such a reset. They now wait 7 cycles after a
   reset (``tracker_reset_sweep``).
 
-Its release build (``runs/final13``) is in progress, so release 1.5 is not
-yet signed off.
+Its release build (``runs/final13``) stopped in the setup ECO stage with
+-0.069 ns of setup at func slow on tracker paths, so release 1.5 is not
+signed off.
 
 Release 1.4.1
 -------------

@@ -493,12 +493,12 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - 59,107, 10 spares used
      - ``final12/record.rst``
-   * - release build of release 1.5 (``final13``), in progress
+   * - release build of release 1.5 (``final13``), stopped
      - RTL and flow of 755cbbd
-     - ECO round 5 of 6 at 23:35, not signed off
-     - +0.001 after round 5's repair (estimated wires), -0.483 on round 5's extraction
+     - setup ECO, failed on -0.069 ns; not signed off
+     - -0.069 (setup ECO's own wires, tracker)
      - not measured
-     - +0.055 (func, slow, round 5)
+     - +0.055 (func, slow, setup ECO)
      - 0 (global route)
      - 0 router and 0 antenna violations after detailed route
      - 3.86

@@ -20,7 +20,7 @@ west. Registers are coloured by unit.
 
 | Release | Commit | State |
 |---|---|---|
-| 1.5, four faults mended, DROPPED in the RTL (REVISION 0x0000_0300) | RTL and flow of 755cbbd | not signed off: its release build `runs/final13` is in progress |
+| 1.5, four faults mended, DROPPED in the RTL (REVISION 0x0000_0300) | RTL and flow of 755cbbd | not signed off: its release build `runs/final13` stopped in the setup ECO at -0.069 ns |
 | 1.4.1, metal revision 1 (STATUS DROPPED, REVISION 0x0000_0201) | d8dc4ee (build of 5c1f0c4) | signed off: release build `runs/final12` |
 | 1.4, power recovery (BASE 0x02) | ad627df (RTL and flow of c92cfd2) | signed off: release build `runs/final11` |
 | 1.3, ECO readiness; 1.2, 1.1, 1.0 | bdecb22; c6d17a4, e6e0a05, bd28c49 | `doc/release_notes.rst` |
@@ -47,15 +47,15 @@ metal revisions.
 
 Figures of release 1.4.1 are from its release build (`runs/final12`,
 commit 5c1f0c4). Those of release 1.5 come from CI on its RTL and from
-the stages of its release build that have run (`runs/final13`, RTL and flow
+the stages of its release build that ran before it stopped (`runs/final13`, RTL and flow
 of 755cbbd); the others are not yet measured. Both releases hold the same
 locked limits.
 
 | Target (specification) | Limit | Release 1.4.1 | Release 1.5 |
 |---|---|---|---|
 | Throughput, lost samples (sustained workload) | 1000 per kcycle, 0 | 1000, 0 | 1000, 0 (CI) |
-| Setup, both modes, three corners | >= 0, goal +0.19 ns | +0.334 ns | not yet measured |
-| Hold, both modes, three corners | >= 0 | +0.069 ns | not yet measured |
+| Setup, both modes, three corners | >= 0, goal +0.19 ns | +0.334 ns | -0.069 ns (func, slow) after the setup ECO, own extraction; sign-off not run |
+| Hold, both modes, three corners | >= 0 | +0.069 ns | +0.039 ns (shift, fast) after the setup ECO, own extraction; sign-off not run |
 | Insertion, skew of unscheduled sinks | <= 3.5 ns, <= 0.6 ns | 3.365, 0.512 ns (slow) | not yet measured |
 | Scheduled groups | within 150 ps | within 112 ps | not yet measured |
 | Power, clock group (workload) | <= 93.8 mW, <= 17.0 mW | 89.44, 16.36 mW | not yet measured |
@@ -91,13 +91,14 @@ Closed:
 Open:
 - Release 1.5 is not signed off. Its release build (`make signoff
   RUN=final13 SIGNOFF_FLAGS=--record THREADS=8` of the RTL and flow of
-  755cbbd, from an empty build in a fresh checkout) has routed the chip with
-  no router or antenna violation and +1.802 ns of setup at global route.
-  Its ECO rounds had not settled by round 5: each repair reaches a positive
-  slack, and the next extraction reads a miss again (-0.483 ns before round
-  5). The latest ordinary sink is at 3.476 ns, 24 ps under the limit. The
-  setup ECO, finishing, own checks and sign-off have not run
-  (`runs/final13/record.rst`).
+  755cbbd, from an empty build in a fresh checkout) routed the chip with no
+  router or antenna violation and +1.802 ns of setup at global route. Its
+  six ECO rounds left -0.068 ns at func slow, and the setup ECO stage
+  stopped the build with -0.069 ns on its own wires, on tracker paths
+  (`drop_count`, `p2_frequency_term`, `p2_phase_term`). The latest ordinary
+  sink is at 3.476 ns, 24 ps under the limit. Finishing, own checks on the
+  final database and sign-off have not run (`runs/final13/record.rst`).
+  The cause is not yet found.
 - The bench cannot tell which of two reads reports a discard in the cycle
   of the first, and reaches a saturated QDROP count only in the writer's
   unit bench. `short_frame` leaves rings 2 and 3 unchecked in its cut pass,
