@@ -9,12 +9,13 @@ third-order PLLs, records four chosen channels into ring buffers, and streams
 frames and tone records to the recorder over a DDR byte bus. It is
 programmed over SPI.
 
-![Final layout](runs/final13/layout.png)
+![Final layout](runs/final11/layout.png)
 
-The routed chip of release 1.5 (`runs/final13`, commit the RTL and flow of 755cbbd): pad ring,
+The routed chip of release 1.4 (`runs/final11`, commit c92cfd2): pad ring,
 the four ring buffers in the east with the record buffer between them, the
 state and predicts banks upright beside the tracker, the channelizer in the
-west. Registers are coloured by unit.
+west. Registers are coloured by unit. Release 1.5 keeps this floorplan, and
+its build has no final database yet.
 
 ## Releases
 
