@@ -48,8 +48,9 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco
 	done; \
 	cp $$input $@
 
-# The last setup misses on the routed database: weak drivers of long routes
-# on near-critical paths get a buffer beside them (flow/eco_setup.tcl).
+# The last setup misses on the routed database: weak drivers on
+# near-critical paths are sized up, each size judged on the extracted wires,
+# in up to three passes (flow/eco_setup.tcl).
 # When the stage keeps its input, the copy carries the input's date, so
 # touch it to keep make from running the stage again.
 $(BUILD)/7_setup.odb: $(STAMPS)/eco_setup

@@ -8,14 +8,28 @@
 # is weak for the wire that routing gave it.
 #
 # This stage reads the setup paths of the slow corner on extracted wires,
-# one corner and mode in the session as sign-off reads them. Each driver
-# on a path under the margin whose output slew exceeds 0.8 ns is first sized
-# up to the next drive of its function where the free sites beside it allow.
-# A driver that has no larger size or no room, or that still exceeds 0.8 ns
-# once sized, gets an sg13g2_buf_8 beside it, which then drives the loads on
-# those paths. Only the new and sized cells move; their nets are routed
-# afresh. The result is read again on fresh extraction for setup and hold at
-# both corners and in both modes.
+# one corner and mode in the session as sign-off reads them. Each driver on
+# a path under the margin whose output slew exceeds the limit is tried at
+# every larger drive of its function that the free sites beside it allow,
+# and keeps the size that raises the worst slack of those paths most
+# without lowering the design's worst slack. Sizing leaves every net and
+# its extracted wire as they are, so the timing that judges each size is
+# that of the routed wires. Only the sized cells move; their nets are
+# routed afresh. The result is read again on fresh extraction for setup and
+# hold at both corners and in both modes.
+#
+# Until runs/final13 a driver was sized one step only, and a driver without
+# a larger size or room got an sg13g2_buf_8 beside it for the loads on the
+# paths. Such a buffer is judged on no wire at all. In that run the buffer
+# behind an sg13g2_nand2_2 took over a route of 0.091 pF from it and added
+# 0.17 ns to the clock gate enable of gate_copy233, which went from +0.050
+# to -0.069 ns, and the stage failed. Sizing alone, judged on the routed
+# wires of that run's input, took its worst slack from -0.068 to +0.121 ns
+# with six cells (runs/final13/record.rst). So the stage no longer buffers.
+#
+# A reroute can still move a few picoseconds. When setup misses on the new
+# wires and the pass sized a cell, another pass runs on its result, up to
+# three.
 #
 # A faster edge can take hold from the driver's other loads. In the first
 # run of 94b4712 a buffered flop output left two of its short loads at
@@ -28,18 +42,26 @@ set build $::env(FLOW_BUILD)
 set flow [file dirname [info script]]
 set_thread_count $::env(THREADS)
 set setup_margin 0.150
-# SETUP_ECO_SLEW raises the slew limit for the bad case (make eco-setup-bad):
-# with nothing repaired, the check below must fail on its input.
-set slew_limit [expr {[info exists ::env(SETUP_ECO_SLEW)] ? $::env(SETUP_ECO_SLEW) : 0.800}]
+# A driver under 0.25 ns of output slew has little to gain from a larger
+# size. SETUP_ECO_SLEW raises the limit for the bad case (make
+# eco-setup-bad): with nothing repaired, the check below must fail on its
+# input.
+set slew_limit [expr {[info exists ::env(SETUP_ECO_SLEW)] ? $::env(SETUP_ECO_SLEW) : 0.250}]
 set pass [expr {[info exists ::env(SETUP_ECO_PASS)] ? $::env(SETUP_ECO_PASS) : "setup"}]
+set round [expr {[info exists ::env(SETUP_ECO_ROUND)] ? $::env(SETUP_ECO_ROUND) : 1}]
+set last_round 3
 set work $build/eco_setup
 file mkdir $work
+# Each setup pass writes repaired_N.odb and its checks under the tag setupN;
+# the hold pass starts from the setup pass named by SETUP_ECO_ROUND.
 if {$pass eq "setup"} {
-  set input $build/7_eco.odb
-  set output $work/repaired.odb
+  set input [expr {$round == 1 ? "$build/7_eco.odb" : "$work/repaired_[expr {$round - 1}].odb"}]
+  set output $work/repaired_$round.odb
+  set tag setup$round
 } else {
-  set input $work/repaired.odb
+  set input $work/repaired_$round.odb
   set output $work/repaired_hold.odb
+  set tag hold
 }
 
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -78,18 +100,19 @@ proc extract {database name} {
 }
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 
-# Next drive of the same function, and a free place in the row for it
-proc next_size {master} {
-  if {![regexp {^(sg13g2_.+)_([0-9]+)$} $master all function size]} { return "" }
-  set best ""
+# Larger drives of the same function, smallest first
+proc larger_sizes {master} {
+  if {![regexp {^(sg13g2_.+)_([0-9]+)$} $master all function size]} { return {} }
+  set sizes {}
   foreach cell [get_lib_cells -quiet */${function}_*] {
     set name [get_name $cell]
     if {![regexp "^${function}_(\[0-9\]+)\$" $name all other] || $other <= $size} { continue }
     if {[lsearch -glob $::dont_use $name] >= 0 || [$::db findMaster $name] eq "NULL"} { continue }
-    if {$best eq "" || $other < [lindex $best 0]} { set best [list $other $name] }
+    lappend sizes [list $other $name]
   }
-  return [lindex $best 1]
+  return [lmap entry [lsort -integer -index 0 $sizes] {lindex $entry 1}]
 }
+# A free place in the row for a wider cell
 proc free_place {inst width} {
   set box [$inst getBBox]
   set grow [expr {$width - [$box getDX]}]
@@ -164,24 +187,19 @@ proc route_new_cells {} {
 }
 
 if {$pass eq "setup"} {
-  extract $input before
-  read_spef $work/before_slow.spef
-  puts [format "Setup ECO: worst setup %.3f ns at the slow corner before" [sta::worst_slack -max]]
+  extract $input before$round
+  read_spef $work/before${round}_slow.spef
+  puts [format "Setup ECO: pass %d, worst setup %.3f ns at the slow corner before" $round [sta::worst_slack -max]]
 
-  # WEAK DRIVERS ON NEAR-CRITICAL PATHS
-  # Each driver keeps its other loads, whose hold may rest on its slow edge.
-  set weak {}
+  # DRIVERS ON NEAR-CRITICAL PATHS
   set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1]
+  set endpoints [lmap path $paths {get_full_name [get_property $path endpoint]}]
   puts "Setup ECO: [llength $paths] endpoints under $setup_margin ns of setup slack"
+  set weak {}
   foreach path $paths {
     set endpoint [get_full_name [get_property $path endpoint]]
-    set driver ""
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {$driver ne ""} {
-        dict set weak $driver loads [get_full_name $pin] 1
-        set driver ""
-      }
       if {[sta::pin_direction $pin] ne "output"} { continue }
       set cell [get_cells -of_objects $pin]
       if {[string match sg13g2_IOPad* [get_property $cell ref_name]]} { continue }
@@ -189,28 +207,36 @@ if {$pass eq "setup"} {
       if {[$db_net isSpecial] || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]] > 0} { continue }
       set slew [get_property $pin slew_max]
       if {$slew <= $slew_limit} { continue }
-      set driver [get_full_name $pin]
-      if {![dict exists $weak $driver]} {
-        dict set weak $driver [dict create slew $slew endpoint $endpoint loads {}]
-      }
+      set name [get_full_name $cell]
+      if {![dict exists $weak $name]} { dict set weak $name [dict create slew $slew endpoint $endpoint] }
     }
   }
   puts "Setup ECO: [dict size $weak] drivers over $slew_limit ns of slew on those paths"
-  if {[dict size $weak] == 0} {
-    puts "Setup ECO: nothing to repair, the routed database is checked as it stands"
-    file copy -force $input $output
-  } else {
+
+  # The worst slack of the near-critical endpoints, and of the design.
+  proc score {} {
+    set worst 1e9
+    foreach name $::endpoints {
+      set slack [get_property [lindex [find_timing_paths -path_delay max -to [sta::find_pin $name]] 0] slack]
+      set worst [expr {min($worst, $slack)}]
+    }
+    return [list $worst [sta::worst_slack -max]]
+  }
+  set sized {}
+  if {[dict size $weak] > 0} {
     lock_cells
 
     # SIZING UP
-    # The next drive of the same function, sg13g2_nor2_1 to sg13g2_nor2_2
+    # Each larger drive of the same function, sg13g2_nor2_1 to sg13g2_nor2_2
     # for one, takes the free sites beside the cell, to its right, to its
     # left or on both sides. Fillers are out, so free sites are gaps between
-    # cells. The sized cell is left unlocked for detailed placement.
+    # cells. The drivers are tried from the slowest edge down; a size stays
+    # if it raises the worst slack of the near-critical endpoints by 1 ps or
+    # more and leaves the design's worst slack no lower than that. The sized
+    # cell is left unlocked for detailed placement.
     set rows {}
     dict for {name figures} $weak {
-      set box [[[sta::sta_to_db_pin [sta::find_pin $name]] getInst] getBBox]
-      dict set rows [$box yMin] {}
+      dict set rows [[[sta::sta_to_db_inst [sta::find_instance $name]] getBBox] yMin] {}
     }
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     foreach inst [$block getInsts] {
@@ -223,65 +249,58 @@ if {$pass eq "setup"} {
         if {[$box yMin] <= $y && [$box yMax] > $y} { dict lappend rows $y [list [$box xMin] [$box xMax] $inst] }
       }
     }
-    set sized {}
-    dict for {name figures} $weak {
-      set inst [[sta::sta_to_db_pin [sta::find_pin $name]] getInst]
+    set base [score]
+    puts [format "Setup ECO: near-critical endpoints at %.4f ns, design at %.4f ns" {*}$base]
+    set order {}
+    dict for {name figures} $weak { lappend order [list $name [dict get $figures slew]] }
+    foreach entry [lsort -real -decreasing -index 1 $order] {
+      set name [lindex $entry 0]
+      set inst [sta::sta_to_db_inst [sta::find_instance $name]]
       set master [[$inst getMaster] getName]
-      set larger [next_size $master]
-      if {$larger eq "" || [$inst isDoNotTouch]} {
-        puts "Setup ECO: $name ($master) has no larger size"
-        continue
+      if {[$inst isDoNotTouch]} { continue }
+      set choice ""
+      set choice_x ""
+      set best $base
+      foreach larger [larger_sizes $master] {
+        set x [free_place $inst [[$db findMaster $larger] getWidth]]
+        if {$x eq ""} { continue }
+        replace_cell [sta::find_instance $name] $larger
+        set trial [score]
+        if {[lindex $trial 0] >= [lindex $best 0] + 0.001 && \
+            [lindex $trial 1] >= min([lindex $base 1], [lindex $trial 0]) - 0.0005} {
+          set choice $larger
+          set choice_x $x
+          set best $trial
+        }
       }
-      set x [free_place $inst [[$db findMaster $larger] getWidth]]
-      if {$x eq ""} {
-        puts "Setup ECO: $name ($master) has no room for $larger"
-        continue
-      }
-      replace_cell [sta::find_instance [$inst getName]] $larger
+      replace_cell [sta::find_instance $name] [expr {$choice eq "" ? $master : $choice}]
+      if {$choice eq ""} { continue }
       $inst setPlacementStatus PLACED
-      $inst setLocation $x [lindex [$inst getLocation] 1]
-      dict lappend rows [[$inst getBBox] yMin] [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
-      dict set sized $name $larger
+      $inst setLocation $choice_x [lindex [$inst getLocation] 1]
+      dict lappend rows [[$inst getBBox] yMin] [list $choice_x [expr {$choice_x + [[$inst getMaster] getWidth]}] $inst]
+      dict set sized $name $choice
+      puts [format "Setup ECO: %s sized up from %s to %s (%.3f ns of slew, path to %s): endpoints at %.4f ns, design at %.4f ns" \
+        $name $master $choice [dict get $weak $name slew] [dict get $weak $name endpoint] {*}$best]
+      set base $best
     }
-    foreach name [dict keys $sized] {
-      puts [format "Setup ECO: %s sized up from %.3f to %.3f ns of slew as %s (path to %s)" $name \
-        [dict get $weak $name slew] [get_property [sta::find_pin $name] slew_max] [dict get $sized $name] \
-        [dict get $weak $name endpoint]]
-    }
-
-    # BUFFERS
-    # Sizing one driver changes the slew of its neighbours on the path, so
-    # every driver is read again, and those still over the limit get one.
-    foreach name [dict keys $weak] {
-      set slew [get_property [sta::find_pin $name] slew_max]
-      if {$slew > $slew_limit} { continue }
-      if {![dict exists $sized $name]} {
-        puts [format "Setup ECO: %s comes to %.3f ns of slew with the others sized" $name $slew]
-      }
-      dict unset weak $name
-    }
-    dict for {name figures} $weak {
-      set loads [lmap load [dict keys [dict get $figures loads]] {sta::find_pin $load}]
-      set slew [get_property [sta::find_pin $name] slew_max]
-      lassign [[sta::sta_to_db_pin [sta::find_pin $name]] getAvgXY] found x y
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name eco_setup -net_name eco_setup \
-        -location [list [um $x] [um $y]]
-      puts [format "Setup ECO: %s at %.3f ns of slew gets a buffer for %d of its loads (path to %s)" \
-        $name $slew [llength $loads] [dict get $figures endpoint]]
-    }
-    set both [llength [lmap name [dict keys $weak] {expr {[dict exists $sized $name] ? $name : [continue]}}]]
-    puts "Setup ECO: [dict size $sized] drivers sized up, [dict size $weak] buffered ($both of them sized too)"
+    puts "Setup ECO: [dict size $sized] drivers sized up"
+  }
+  if {[dict size $sized] == 0} {
+    puts "Setup ECO: nothing to repair, the routed database is checked as it stands"
+    file copy -force $input $output
+  } else {
     route_new_cells
   }
 } else {
 
   # HOLD PASS
-  # The endpoints come from the first pass's check. Each gets a delay cell
-  # in front of it; setup has at least 1 ns of room at every one of them.
+  # The endpoints come from the check of the setup pass before it. Each gets
+  # a delay cell in front of it; setup has at least 1 ns of room at every
+  # one of them.
   set endpoints {}
   foreach corner {slow fast} {
     foreach mode {func shift} {
-      set file [open $work/hold_setup_${mode}_$corner.txt]
+      set file [open $work/hold_setup${round}_${mode}_$corner.txt]
       foreach entry [split [string trim [read $file]] "\n"] {
         if {$entry eq ""} { continue }
         lassign $entry name slack setup
@@ -307,12 +326,12 @@ if {$pass eq "setup"} {
 
 # CHECK ON THE NEW WIRES
 # Setup and hold at each corner and mode, each in a session of its own.
-extract $output after_$pass
+extract $output after_$tag
 set jobs {}
 foreach corner {slow fast} {
   foreach mode {func shift} {
-    lappend jobs "CORNER=$corner MODE=$mode HOLD_MARGIN=0.0 DATABASE=$output SPEF=$work/after_${pass}_$corner.spef\
- ENDPOINTS=$work/hold_${pass}_${mode}_$corner.txt openroad -exit -no_init $flow/hold_check.tcl > $work/check_${pass}_${mode}_$corner.log 2>&1 &"
+    lappend jobs "CORNER=$corner MODE=$mode HOLD_MARGIN=0.0 DATABASE=$output SPEF=$work/after_${tag}_$corner.spef\
+ ENDPOINTS=$work/hold_${tag}_${mode}_$corner.txt openroad -exit -no_init $flow/hold_check.tcl > $work/check_${tag}_${mode}_$corner.log 2>&1 &"
   }
 }
 exec sh -c "[join $jobs "\n"]\nwait"
@@ -320,7 +339,7 @@ set setup_failed 0
 set hold_failed 0
 foreach corner {slow fast} {
   foreach mode {func shift} {
-    set log $work/check_${pass}_${mode}_$corner.log
+    set log $work/check_${tag}_${mode}_$corner.log
     if {[catch {exec grep {^Hold check} $log} line]} { error "Setup ECO: check $mode $corner did not finish, see $log" }
     puts "Setup ECO: $line"
     if {![regexp {worst hold (\S+) ns, worst setup (\S+) ns} $line all hold setup]} { error "Setup ECO: unread line in $log" }
@@ -336,19 +355,19 @@ foreach corner {slow fast} {
 # -0.072 ns. When the repaired database misses setup, the input is checked on
 # its own wires at both corners in both modes. If it meets setup and hold at
 # every one, it stands as the stage's result and the repair is dropped.
-if {$pass eq "setup" && $setup_failed > 0} {
+if {$pass eq "setup" && $setup_failed > 0 && [dict size $sized] > 0} {
   set jobs {}
   foreach corner {slow fast} {
     foreach mode {func shift} {
-      lappend jobs "CORNER=$corner MODE=$mode HOLD_MARGIN=0.0 DATABASE=$input SPEF=$work/before_$corner.spef\
- ENDPOINTS=$work/hold_before_${mode}_$corner.txt openroad -exit -no_init $flow/hold_check.tcl > $work/check_before_${mode}_$corner.log 2>&1 &"
+      lappend jobs "CORNER=$corner MODE=$mode HOLD_MARGIN=0.0 DATABASE=$input SPEF=$work/before${round}_$corner.spef\
+ ENDPOINTS=$work/hold_before${round}_${mode}_$corner.txt openroad -exit -no_init $flow/hold_check.tcl > $work/check_before${round}_${mode}_$corner.log 2>&1 &"
     }
   }
   exec sh -c "[join $jobs "\n"]\nwait"
   set input_failed 0
   foreach corner {slow fast} {
     foreach mode {func shift} {
-      set log $work/check_before_${mode}_$corner.log
+      set log $work/check_before${round}_${mode}_$corner.log
       if {[catch {exec grep {^Hold check} $log} line]} { error "Setup ECO: check of the input $mode $corner did not finish, see $log" }
       puts "Setup ECO: input: $line"
       if {![regexp {worst hold (\S+) ns, worst setup (\S+) ns} $line all hold setup]} { error "Setup ECO: unread line in $log" }
@@ -361,11 +380,18 @@ if {$pass eq "setup" && $setup_failed > 0} {
     puts "Setup ECO: setup and hold met at both corners in both modes on the input's wires"
     exit
   }
+  if {$round < $last_round} {
+    puts "Setup ECO: setup misses on the new wires, setup pass [expr {$round + 1}] follows on them"
+    file mkdir $build/logs
+    exec env SETUP_ECO_ROUND=[expr {$round + 1}] openroad -exit -no_init -threads $::env(THREADS) \
+      -log $build/logs/7_setup_[expr {$round + 1}].log [info script] >@ stdout 2>@ stderr
+    exit
+  }
 }
 if {$pass eq "setup" && $setup_failed == 0 && $hold_failed > 0} {
   puts "Setup ECO: $hold_failed corner and mode checks miss hold with setup met, a hold pass follows"
   file mkdir $build/logs
-  exec env SETUP_ECO_PASS=hold openroad -exit -no_init -threads $::env(THREADS) -log $build/logs/7_setup_hold.log \
+  exec env SETUP_ECO_PASS=hold SETUP_ECO_ROUND=$round openroad -exit -no_init -threads $::env(THREADS) -log $build/logs/7_setup_hold.log \
     [info script] >@ stdout 2>@ stderr
   exit
 }
