@@ -190,6 +190,115 @@ if {$pass eq "setup"} {
   extract $input before$round
   read_spef $work/before${round}_slow.spef
   puts [format "Setup ECO: pass %d, worst setup %.3f ns at the slow corner before" $round [sta::worst_slack -max]]
+  lock_cells
+  set sized {}
+
+  # SCHEDULE OFFSETS
+  # Each scheduled group stays within 2.0 ns of the mean arrival of the
+  # unscheduled sinks of its edge, as the clock report counts it. The ECO
+  # rounds trim a group to its target, but their leaf lifts raise that mean.
+  # In the release build of 1dd1561 (runs/final14) the capture group sat at
+  # 1.146 ns, on its 1.150 ns target, with the mean at 3.146 ns, so its
+  # offset was -2.001 ns and the clock report failed. A group that is more
+  # than 1.98 ns ahead of the mean (20 ps for the extraction of the final
+  # database, which read that mean 5 ps later) is made later by giving its
+  # own buffers a smaller drive, one buffer at a time, until it is within
+  # 1.98 ns: of the changes that get it there, the one with the smallest
+  # error, and if none does, the one that delays the group most. A change stands
+  # only if the group's largest error stays within 0.10 ns of its target
+  # (the limit is 0.15 ns) and the worst setup slack of the slow corner does
+  # not fall. A smaller drive keeps the net and its wires, so its timing is
+  # exact; hold at the pins is read in the closing checks. A smaller drive
+  # of a buffer that drives one flop alone made its flop earlier, not later:
+  # its input loads the buffer above it less.
+  if {$round == 1} {
+    source $flow/skew_schedule.tcl
+    set offset_margin 0.020
+    set scheduled {}
+    foreach row $skew_schedule { lappend scheduled {*}[schedule_sinks [lindex $row 4]] }
+    proc group_figures {sinks edge target} {
+      set arrivals [lmap pin $sinks {clock_arrival $pin smp_clk $edge}]
+      set sum 0.0
+      foreach arrival $arrivals { set sum [expr {$sum + $arrival}] }
+      set low [tcl::mathfunc::min {*}$arrivals]
+      set high [tcl::mathfunc::max {*}$arrivals]
+      set error [expr {abs($high - $target) > abs($low - $target) ? $high - $target : $low - $target}]
+      return [list [expr {$sum / [llength $arrivals]}] $error]
+    }
+    foreach row $skew_schedule {
+      lassign $row group edge target fast_target query reason
+      set arrivals {}
+      foreach pin [all_registers -rise_clock smp_clk -clock_pins] {
+        if {[lsearch -exact $scheduled $pin] >= 0} { continue }
+        if {[string match *lgcp* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} { continue }
+        set arrival [clock_arrival $pin smp_clk $edge "" max $edge]
+        if {$arrival ne ""} { lappend arrivals $arrival }
+      }
+      set reference [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set sinks [schedule_sinks $query]
+      lassign [group_figures $sinks $edge $target] mean error
+      set offset [expr {$mean - $reference}]
+      puts [format "Setup ECO: %s at %.4f ns, %.4f ns from the mean of the unscheduled sinks (%.4f ns)" \
+        $group $mean $offset $reference]
+      if {$offset >= -($schedule_offset_limit - $offset_margin)} { continue }
+      # The group's own buffers: those named for it by the tree stage and
+      # the ECO rounds, from the sinks up to its tap.
+      set chain {}
+      foreach pin $sinks {
+        set load $pin
+        while {1} {
+          set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+          if {$driver eq ""} { break }
+          set cell [get_cells -of_objects $driver]
+          set name [get_full_name $cell]
+          if {![string match sched_${group}_* $name] && ![string match eco_${group}_* $name]} { break }
+          if {![regexp {^sg13g2_buf_[0-9]+$} [get_property $cell ref_name]]} { break }
+          dict set chain $name 1
+          set load [get_pins -of_objects $cell -filter "direction == input"]
+        }
+      }
+      set setup_before [sta::worst_slack -max]
+      while {$offset < -($schedule_offset_limit - $offset_margin)} {
+        set move ""
+        foreach name [dict keys $chain] {
+          set cell [get_cells $name]
+          set master [get_property $cell ref_name]
+          regexp {^sg13g2_buf_([0-9]+)$} $master all current
+          foreach size {1 2 4 8} {
+            if {$size >= $current} { continue }
+            set other sg13g2_buf_$size
+            replace_cell $cell $other
+            lassign [group_figures $sinks $edge $target] new_mean new_error
+            set setup [sta::worst_slack -max]
+            replace_cell $cell $master
+            if {abs($new_error) > $schedule_tolerance - 0.05 || $setup < $setup_before - 0.0005} { continue }
+            if {$new_mean - $mean <= 0.0005} { continue }
+            # A change that brings the group within the limit is preferred,
+            # and of those the one with the smallest error; otherwise the
+            # one that delays the group most.
+            set enough [expr {$new_mean - $reference >= -($schedule_offset_limit - $offset_margin)}]
+            if {$move eq "" || ($enough && ![lindex $move 5]) || \
+                ($enough && [lindex $move 5] && abs($new_error) < abs([lindex $move 3])) || \
+                (!$enough && ![lindex $move 5] && $new_mean > [lindex $move 2])} {
+              set move [list $name $other $new_mean $new_error $master $enough]
+            }
+          }
+        }
+        if {$move eq ""} { break }
+        lassign $move name other new_mean new_error master enough
+        replace_cell [get_cells $name] $other
+        [sta::sta_to_db_inst [sta::find_instance $name]] setPlacementStatus PLACED
+        dict set sized $name $other
+        set mean $new_mean
+        set offset [expr {$mean - $reference}]
+        puts [format "Setup ECO: %s (%s) made %s: %s at %.4f ns, offset %.4f ns, error %+.4f ns" \
+          $name $master $other $group $mean $offset $new_error]
+      }
+      if {$offset < -$schedule_offset_limit} {
+        puts [format "Setup ECO: %s still %.4f ns from the mean, beyond the %.1f ns limit" $group $offset $schedule_offset_limit]
+      }
+    }
+  }
 
   # DRIVERS ON NEAR-CRITICAL PATHS
   set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1]
@@ -222,10 +331,7 @@ if {$pass eq "setup"} {
     }
     return [list $worst [sta::worst_slack -max]]
   }
-  set sized {}
   if {[dict size $weak] > 0} {
-    lock_cells
-
     # SIZING UP
     # Each larger drive of the same function, sg13g2_nor2_1 to sg13g2_nor2_2
     # for one, takes the free sites beside the cell, to its right, to its
@@ -283,7 +389,7 @@ if {$pass eq "setup"} {
         $name $master $choice [dict get $weak $name slew] [dict get $weak $name endpoint] {*}$best]
       set base $best
     }
-    puts "Setup ECO: [dict size $sized] drivers sized up"
+    puts "Setup ECO: [dict size $sized] cells sized"
   }
   if {[dict size $sized] == 0} {
     puts "Setup ECO: nothing to repair, the routed database is checked as it stands"
