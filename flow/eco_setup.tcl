@@ -136,6 +136,26 @@ proc free_place {inst width} {
   return ""
 }
 
+# The cells in each row of the named instances, for free_place
+proc build_rows {names} {
+  global block rows
+  set rows {}
+  foreach name $names {
+    dict set rows [[[sta::sta_to_db_inst [sta::find_instance $name]] getBBox] yMin] {}
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box getDY] <= $row_height} {
+      if {[dict exists $rows [$box yMin]]} { dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst] }
+      continue
+    }
+    dict for {y spans} $rows {
+      if {[$box yMin] <= $y && [$box yMax] > $y} { dict lappend rows $y [list [$box xMin] [$box xMax] $inst] }
+    }
+  }
+}
+
 # Cells in place are locked before the edits, so that only new and sized
 # cells move.
 proc lock_cells {} {
@@ -193,37 +213,44 @@ if {$pass eq "setup"} {
   lock_cells
   set sized {}
 
-  # SCHEDULE OFFSETS
+  # SCHEDULE
   # Each scheduled group stays within 2.0 ns of the mean arrival of the
-  # unscheduled sinks of its edge, as the clock report counts it. The ECO
-  # rounds trim a group to its target, but their leaf lifts raise that mean.
-  # In the release build of 1dd1561 (runs/final14) the capture group sat at
-  # 1.146 ns, on its 1.150 ns target, with the mean at 3.146 ns, so its
-  # offset was -2.001 ns and the clock report failed. A group that is more
-  # than 1.98 ns ahead of the mean (20 ps for the extraction of the final
-  # database, which read that mean 5 ps later) is made later by giving its
-  # own buffers a smaller drive, one buffer at a time, until it is within
-  # 1.98 ns: of the changes that get it there, the one with the smallest
-  # error, and if none does, the one that delays the group most. A change stands
-  # only if the group's largest error stays within 0.10 ns of its target
-  # (the limit is 0.15 ns) and the worst setup slack of the slow corner does
-  # not fall. A smaller drive keeps the net and its wires, so its timing is
+  # unscheduled sinks of its edge, as the clock report counts it, and each
+  # of its sinks within 0.15 ns of its target. The ECO rounds trim a group's
+  # mean to its target, but their leaf lifts raise the reference mean, and
+  # they leave a single late sink alone. In the release build of 1dd1561
+  # (runs/final14) the capture group sat at 1.146 ns, on its 1.150 ns
+  # target, with the mean at 3.146 ns, so its offset was -2.001 ns and the
+  # clock report failed; the banks group's latest sink, the predicts bank,
+  # came at 2.150 ns, exactly on the edge of its tolerance.
+  #
+  # A group is brought 20 ps inside both limits (the final database, once
+  # filled, read the mean 5 ps later than this stage's extraction) by other
+  # drives of its own buffers, those named for it by the tree stage and the
+  # ECO rounds, one buffer at a time. Each time the change that leaves the
+  # group least outside the two goals is taken, and of those that meet both
+  # the one with the smallest error, provided the worst setup slack of the
+  # slow corner does not fall. A larger drive needs free sites beside the
+  # buffer. Another drive keeps the net and its wires, so its timing is
   # exact; hold at the pins is read in the closing checks. A smaller drive
   # of a buffer that drives one flop alone made its flop earlier, not later:
   # its input loads the buffer above it less.
   if {$round == 1} {
     source $flow/skew_schedule.tcl
-    set offset_margin 0.020
+    set schedule_margin 0.020
     set scheduled {}
     foreach row $skew_schedule { lappend scheduled {*}[schedule_sinks [lindex $row 4]] }
-    proc group_figures {sinks edge target} {
+    # Mean, error and how far the group is outside the two goals
+    proc group_figures {sinks edge target reference} {
+      global schedule_offset_limit schedule_tolerance schedule_margin
       set arrivals [lmap pin $sinks {clock_arrival $pin smp_clk $edge}]
-      set sum 0.0
-      foreach arrival $arrivals { set sum [expr {$sum + $arrival}] }
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
       set low [tcl::mathfunc::min {*}$arrivals]
       set high [tcl::mathfunc::max {*}$arrivals]
       set error [expr {abs($high - $target) > abs($low - $target) ? $high - $target : $low - $target}]
-      return [list [expr {$sum / [llength $arrivals]}] $error]
+      set outside [expr {max(0.0, abs($mean - $reference) - ($schedule_offset_limit - $schedule_margin)) + \
+        max(0.0, abs($error) - ($schedule_tolerance - $schedule_margin))}]
+      return [list $mean $error $outside]
     }
     foreach row $skew_schedule {
       lassign $row group edge target fast_target query reason
@@ -236,13 +263,11 @@ if {$pass eq "setup"} {
       }
       set reference [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
       set sinks [schedule_sinks $query]
-      lassign [group_figures $sinks $edge $target] mean error
-      set offset [expr {$mean - $reference}]
-      puts [format "Setup ECO: %s at %.4f ns, %.4f ns from the mean of the unscheduled sinks (%.4f ns)" \
-        $group $mean $offset $reference]
-      if {$offset >= -($schedule_offset_limit - $offset_margin)} { continue }
-      # The group's own buffers: those named for it by the tree stage and
-      # the ECO rounds, from the sinks up to its tap.
+      lassign [group_figures $sinks $edge $target $reference] mean error outside
+      puts [format "Setup ECO: %s at %.4f ns, offset %.4f ns from the unscheduled sinks (%.4f ns), error %+.4f ns" \
+        $group $mean [expr {$mean - $reference}] $reference $error]
+      if {$outside == 0.0} { continue }
+      # The group's own buffers, from its sinks up to its tap
       set chain {}
       foreach pin $sinks {
         set load $pin
@@ -257,45 +282,46 @@ if {$pass eq "setup"} {
           set load [get_pins -of_objects $cell -filter "direction == input"]
         }
       }
+      build_rows [dict keys $chain]
       set setup_before [sta::worst_slack -max]
-      while {$offset < -($schedule_offset_limit - $offset_margin)} {
+      while {$outside > 0.0} {
         set move ""
         foreach name [dict keys $chain] {
-          set cell [get_cells $name]
-          set master [get_property $cell ref_name]
-          regexp {^sg13g2_buf_([0-9]+)$} $master all current
-          foreach size {1 2 4 8} {
-            if {$size >= $current} { continue }
+          set inst [sta::sta_to_db_inst [sta::find_instance $name]]
+          set master [[$inst getMaster] getName]
+          foreach size {1 2 4 8 16} {
             set other sg13g2_buf_$size
-            replace_cell $cell $other
-            lassign [group_figures $sinks $edge $target] new_mean new_error
+            if {$other eq $master} { continue }
+            set width [[$db findMaster $other] getWidth]
+            set x [lindex [$inst getLocation] 0]
+            if {$width > [[$inst getMaster] getWidth]} {
+              set x [free_place $inst $width]
+              if {$x eq ""} { continue }
+            }
+            replace_cell [get_cells $name] $other
+            lassign [group_figures $sinks $edge $target $reference] new_mean new_error new_outside
             set setup [sta::worst_slack -max]
-            replace_cell $cell $master
-            if {abs($new_error) > $schedule_tolerance - 0.05 || $setup < $setup_before - 0.0005} { continue }
-            if {$new_mean - $mean <= 0.0005} { continue }
-            # A change that brings the group within the limit is preferred,
-            # and of those the one with the smallest error; otherwise the
-            # one that delays the group most.
-            set enough [expr {$new_mean - $reference >= -($schedule_offset_limit - $offset_margin)}]
-            if {$move eq "" || ($enough && ![lindex $move 5]) || \
-                ($enough && [lindex $move 5] && abs($new_error) < abs([lindex $move 3])) || \
-                (!$enough && ![lindex $move 5] && $new_mean > [lindex $move 2])} {
-              set move [list $name $other $new_mean $new_error $master $enough]
+            replace_cell [get_cells $name] $master
+            if {$setup < $setup_before - 0.0005 || $new_outside > $outside - 0.0005} { continue }
+            if {$move eq "" || $new_outside < [lindex $move 4] - 0.0005 || \
+                ($new_outside < [lindex $move 4] + 0.0005 && abs($new_error) < abs([lindex $move 3]))} {
+              set move [list $name $other $new_mean $new_error $new_outside $master $x]
             }
           }
         }
         if {$move eq ""} { break }
-        lassign $move name other new_mean new_error master enough
+        lassign $move name other mean error outside master x
+        set inst [sta::sta_to_db_inst [sta::find_instance $name]]
         replace_cell [get_cells $name] $other
-        [sta::sta_to_db_inst [sta::find_instance $name]] setPlacementStatus PLACED
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [lindex [$inst getLocation] 1]
+        dict lappend rows [[$inst getBBox] yMin] [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
         dict set sized $name $other
-        set mean $new_mean
-        set offset [expr {$mean - $reference}]
         puts [format "Setup ECO: %s (%s) made %s: %s at %.4f ns, offset %.4f ns, error %+.4f ns" \
-          $name $master $other $group $mean $offset $new_error]
+          $name $master $other $group $mean [expr {$mean - $reference}] $error]
       }
-      if {$offset < -$schedule_offset_limit} {
-        puts [format "Setup ECO: %s still %.4f ns from the mean, beyond the %.1f ns limit" $group $offset $schedule_offset_limit]
+      if {$outside > 0.0} {
+        puts [format "Setup ECO: %s left %.4f ns outside its goals" $group $outside]
       }
     }
   }
@@ -340,21 +366,7 @@ if {$pass eq "setup"} {
     # if it raises the worst slack of the near-critical endpoints by 1 ps or
     # more and leaves the design's worst slack no lower than that. The sized
     # cell is left unlocked for detailed placement.
-    set rows {}
-    dict for {name figures} $weak {
-      dict set rows [[[sta::sta_to_db_inst [sta::find_instance $name]] getBBox] yMin] {}
-    }
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if {[$box getDY] <= $row_height} {
-        if {[dict exists $rows [$box yMin]]} { dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst] }
-        continue
-      }
-      dict for {y spans} $rows {
-        if {[$box yMin] <= $y && [$box yMax] > $y} { dict lappend rows $y [list [$box xMin] [$box xMax] $inst] }
-      }
-    }
+    build_rows [dict keys $weak]
     set base [score]
     puts [format "Setup ECO: near-critical endpoints at %.4f ns, design at %.4f ns" {*}$base]
     set order {}
