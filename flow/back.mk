@@ -60,13 +60,14 @@ $(BUILD)/7_setup.odb: $(STAMPS)/eco_setup
 
 # Bad case: the ECO's database with four delay cells in front of its worst
 # setup endpoint (tests/cases/own/eco_setup_slow_path.tcl). With the slew
-# limit out of reach nothing is repaired, and the closing check must fail.
+# limit out of reach and the schedule step left out nothing is repaired,
+# and the closing check must fail.
 eco-setup-bad: $(BUILD)/7_eco.odb
 	@mkdir -p $(BUILD)/eco_setup_bad $(LOGS)
 	@DATABASE=$(BUILD)/7_eco.odb OUTPUT=$(BUILD)/eco_setup_bad/7_eco.odb $(OPENROAD) \
 	  -log $(LOGS)/7_setup_bad_input.log tests/cases/own/eco_setup_slow_path.tcl > /dev/null 2>&1 || \
 	  { echo "FAIL eco-setup-bad could not write its input, see $(LOGS)/7_setup_bad_input.log"; exit 1; }
-	@if FLOW_BUILD=$(BUILD)/eco_setup_bad SETUP_ECO_SLEW=100 $(OPENROAD) -log $(LOGS)/7_setup_bad.log \
+	@if FLOW_BUILD=$(BUILD)/eco_setup_bad SETUP_ECO_SLEW=100 SETUP_ECO_SCHEDULE=0 $(OPENROAD) -log $(LOGS)/7_setup_bad.log \
 	  flow/eco_setup.tcl > $(LOGS)/7_setup_bad.out 2>&1; then \
 	  echo "FAIL eco-setup passed a database with a setup miss and nothing repaired"; exit 1; fi
 	@grep -q "negative slack on the new wires" $(LOGS)/7_setup_bad.out || \

@@ -49,6 +49,10 @@ set setup_margin 0.150
 set slew_limit [expr {[info exists ::env(SETUP_ECO_SLEW)] ? $::env(SETUP_ECO_SLEW) : 0.250}]
 set pass [expr {[info exists ::env(SETUP_ECO_PASS)] ? $::env(SETUP_ECO_PASS) : "setup"}]
 set round [expr {[info exists ::env(SETUP_ECO_ROUND)] ? $::env(SETUP_ECO_ROUND) : 1}]
+# SETUP_ECO_SCHEDULE=0 leaves out the schedule step below, for the same bad
+# case: its delay cells are not legalized, so a step that changes a buffer
+# and reroutes stops in the router, not in the check.
+set schedule_step [expr {[info exists ::env(SETUP_ECO_SCHEDULE)] ? $::env(SETUP_ECO_SCHEDULE) : 1}]
 set last_round 3
 set work $build/eco_setup
 file mkdir $work
@@ -235,7 +239,7 @@ if {$pass eq "setup"} {
   # exact; hold at the pins is read in the closing checks. A smaller drive
   # of a buffer that drives one flop alone made its flop earlier, not later:
   # its input loads the buffer above it less.
-  if {$round == 1} {
+  if {$round == 1 && $schedule_step} {
     source $flow/skew_schedule.tcl
     set schedule_margin 0.020
     set scheduled {}

@@ -2,7 +2,8 @@
 # sg13g2_dlygate4sd3_1 cells in front of its worst register input at the
 # slow corner, added one at a time until that path, read without wire
 # parasitics, misses setup by 0.5 ns. The setup ECO stage, run with its
-# slew limit out of reach, repairs nothing, and its closing check must fail.
+# slew limit out of reach and its schedule step left out, repairs nothing,
+# and its closing check must fail.
 # Until runs/final5 the bad case relied on the ECO's own database missing
 # setup (-0.050 ns), which a better ECO need not leave.
 #
