@@ -504,6 +504,28 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - not counted yet
      - ``final13/record.rst``
+   * - release build of release 1.5 (``final14``), stopped
+     - 1dd1561, stages before the setup ECO from ``final13``
+     - final database and own checks; stopped in sign-off; not signed off
+     - +0.121 (setup ECO's own wires)
+     - not measured
+     - +0.039 (shift, fast, setup ECO)
+     - 0 (global route)
+     - not run
+     - 3.86
+     - not counted
+     - ``final14/record.rst``
+   * - release build of release 1.5 (``final15``), ended with the session
+     - 4ddeca8, stages before the setup ECO from ``final14``
+     - sign-off, no verdict; build and logs lost
+     - +0.121 (setup ECO's own wires)
+     - not measured
+     - +0.039 (shift, fast, setup ECO)
+     - 0 (global route)
+     - not kept
+     - 3.86
+     - not kept
+     - ``final15/record.rst``
 
 The rec_clk figures are the nine DDR recorder outputs, which cannot be judged
 before the clock tree: with ideal clocks the forwarded clock has no latency,
