@@ -212,12 +212,15 @@ module scan_shift_tb;
     capture_and_shift(failures);
 `endif
 
+    // A run goes on after $finish until this block returns, so the failing
+    // branch is an else, not the code after it.
     if (failures == 0) begin
       $display("PASS %0d chains shifted for %0d cycles", CHAINS, cycles);
       $finish;
+    end else begin
+      $display("FAIL %0d chains do not shift", failures);
+      $fatal(1);
     end
-    $display("FAIL %0d chains do not shift", failures);
-    $fatal(1);
   end
 
 endmodule
