@@ -120,8 +120,10 @@ to = ["core_spi_miso_reg"]
 reason = "The answer does not change while ready is high, and sck shifts it out only after it has sampled the synchronized ready."
 
 # BENCH
+# The power and drop analyses take the activity of the sustained workload's
+# window, in the bench run that chains record_pause after it.
 [power]
-workload = "test=workload"
+workload = "test=workload,then=record_pause"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 # The core takes its supply from the pad ring's rails over the TopMetal2
