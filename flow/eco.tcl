@@ -194,15 +194,18 @@ set early_leaves {}
 set late_leaves {}
 set leaf_sets {}
 set latest_of {}
+set arrivals_of {}
 foreach clock {smp_clk out_clk} {
   set leaves {}
   set latest 0.0
+  set arrivals {}
   foreach pin [all_registers -rise_clock $clock -clock_pins] {
     if {[lsearch -exact $scheduled $pin] >= 0} { continue }
     if {[string match *lgcp* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} { continue }
     set arrival [clock_arrival $pin $clock rise slow]
     if {$arrival eq ""} { continue }
     set latest [expr {max($latest, $arrival)}]
+    dict set arrivals [get_full_name $pin] $arrival
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     set cell [get_cells -of_objects $driver]
     if {![is_buffer $cell]} { continue }
@@ -210,9 +213,45 @@ foreach clock {smp_clk out_clk} {
   }
   dict set leaf_sets $clock $leaves
   dict set latest_of $clock $latest
+  dict set arrivals_of $clock $arrivals
 }
-set joint_latest [tcl::mathfunc::max {*}[dict values $latest_of]]
-puts [format "ECO: leaves of both clocks count from the latest ordinary sink of either, %.3f ns" $joint_latest]
+
+# Late leaves first: the sinks of a leaf that this round sizes up come
+# earlier once it is sized, so the early leaves count from the latest sink
+# that this round leaves where it is. In the release build of 914f3d9
+# (runs/final16) round 1 gave eight register clock pins a buffer of their
+# own for slew, round 2 read them as the latest sinks at 3.573 ns, lifted
+# 1,252 leaves to 0.45 ns before them and sized them up in the same round,
+# after which the latest sink was 3.475 ns. The leaves were lifted about
+# 0.1 ns further than they needed, and the ECO's 2,433 lift cells drew
+# 2.80 mW against 1.50 mW in release 1.4.
+set sped_up {}
+foreach clock {smp_clk out_clk} {
+  dict for {leaf entries} [dict get $leaf_sets $clock] {
+    set last [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+    if {$last <= 3.45} { continue }
+    set input [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
+    set parent [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+    set sizes 0
+    foreach cell [list [get_cells $leaf] $parent] {
+      if {[get_property $cell ref_name] ne "sg13g2_buf_8"} { continue }
+      incr sizes
+      if {[lsearch -exact $late_leaves [get_full_name $cell]] < 0} { lappend late_leaves [get_full_name $cell] }
+    }
+    if {$sizes > 0} {
+      foreach entry $entries { dict set sped_up [get_full_name [lindex $entry 0]] 1 }
+    }
+  }
+}
+set joint_latest 0.0
+foreach clock {smp_clk out_clk} {
+  dict for {pin arrival} [dict get $arrivals_of $clock] {
+    if {[dict exists $sped_up $pin]} { continue }
+    set joint_latest [expr {max($joint_latest, $arrival)}]
+  }
+}
+puts [format "ECO: leaves of both clocks count from the latest ordinary sink of either, %.3f ns, %d sinks of leaves to size up left out" \
+  $joint_latest [dict size $sped_up]]
 foreach clock {smp_clk out_clk} {
   set leaves [dict get $leaf_sets $clock]
   set latest $joint_latest
@@ -220,16 +259,6 @@ foreach clock {smp_clk out_clk} {
   dict for {leaf entries} $leaves {
     set arrivals [lmap entry $entries {lindex $entry 1}]
     set first [tcl::mathfunc::min {*}$arrivals]
-    set last [tcl::mathfunc::max {*}$arrivals]
-    if {$last > 3.45} {
-      set input [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
-      set parent [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
-      foreach cell [list [get_cells $leaf] $parent] {
-        if {[get_property $cell ref_name] eq "sg13g2_buf_8" && [lsearch -exact $late_leaves [get_full_name $cell]] < 0} {
-          lappend late_leaves [get_full_name $cell]
-        }
-      }
-    }
     if {$first >= $latest - 0.5} { continue }
     set pins [lmap entry $entries {lindex $entry 0}]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $entries]}]
