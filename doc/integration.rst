@@ -340,30 +340,29 @@ low, so the pins may be left open on a board without a tester.
      - Lockup latches
      - Shift cycles
    * - 0
-     - 2,102
-     - 68
-     - 2,101
+     - 2,120
+     - 66
+     - 2,119
    * - 1
-     - 2,102
-     - 35
-     - 2,102
+     - 2,119
+     - 41
+     - 2,119
    * - 2
-     - 2,102, and DROPPED from METAL 1
-     - 25
-     - 2,102, and 2,103 from METAL 1
+     - 2,135
+     - 17
+     - 2,135
    * - 3
-     - 2,101
-     - 19
-     - 2,101
+     - 2,104
+     - 27
+     - 2,104
 
 A falling-edge flop and the rising-edge flop after it pass a bit on within
-one cycle, so chain 0 shifts over 2,101 cycles although it holds 2,102
-flops. A full load takes 2,102 cycles (2,103 from METAL 1), which is 84 us
-at 25 MHz. A tester program for METAL 1 puts one more bit into chain 2,
-after ``u_core.u_regs.wait_count[2]_reg``. The chains
-and their lengths are those of the stitch listing of the final layout, and
-the scan shift check of the final netlist shifts a pattern through each of
-them.
+one cycle, so chain 0 shifts over 2,119 cycles although it holds 2,120
+flops. A full load takes 2,135 cycles, which is 85.4 us at 25 MHz. DROPPED
+(``u_core.u_regs.dropped_reg``) is a flop of chain 2 like any other. The
+chains and their lengths are those of the stitch listing of the final
+layout, and the scan shift check of the final netlist shifts a pattern
+through each of them.
 
 Power and static IR drop
 ------------------------

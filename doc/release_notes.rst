@@ -33,9 +33,24 @@ that fails on release 1.4.1's RTL and passes on release 1.5's:
   gives, and failed after such a reset. They now wait 7 cycles after a
   reset (``tracker_reset_sweep``).
 
-Its release build (``runs/final13``) stopped in the setup ECO stage with
--0.069 ns of setup at func slow on tracker paths, so release 1.5 is not
-signed off.
+Release 1.5 is not signed off. Its release build (``runs/final16``, one
+``make signoff`` of 914f3d9 from an empty build) passes every own check,
+and sign-off of 7764efc on its layout passes every check but one goal: the
+clock group draws 17.55 mW against the 17.0 mW that release 1.4 set and
+met with 16.36 mW. The whole chip draws 90.65 mW (goal 93.8 mW), setup is
++0.119 ns at func fast (+0.312 ns at slow) and hold +0.066 ns. The ECO's
+leaf lifts draw 2.80 mW against 1.50 mW in release 1.4, because its second
+round counted its lifts from seven sinks that it sped up in the same round.
+72ff482 counts them from the sinks that a round leaves where they are,
+and its layout is not yet built.
+
+The flow changed on the way: the setup ECO stage sizes drivers on the
+routed wires, judged by timing, instead of buffering (1dd1561), and holds
+each group of the skew schedule inside its limits by other drives of its
+own buffers (b892e6a, 24772ea). Earlier builds stopped in the setup ECO at
+-0.069 ns (``runs/final13``), at the clock report with the capture group
+2.001 ns before the unscheduled sinks (``runs/final14``), and with the
+session that ran them (``runs/final15``).
 
 Release 1.4.1
 -------------

@@ -526,6 +526,17 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - not kept
      - ``final15/record.rst``
+   * - release build of release 1.5 (``final16``), fails the clock power goal
+     - 914f3d9, sign-off of 7764efc
+     - GDS, own checks, full ``signoff run``; not signed off
+     - +0.119 (sign-off, func fast); +0.312 at slow
+     - 0
+     - +0.066 (sign-off, fast)
+     - 0 (global route)
+     - 0 markers, LVS 26 of 26
+     - 3.86
+     - 61,857
+     - ``final16/record.rst``
 
 The rec_clk figures are the nine DDR recorder outputs, which cannot be judged
 before the clock tree: with ideal clocks the forwarded clock has no latency,

@@ -9,19 +9,18 @@ third-order PLLs, records four chosen channels into ring buffers, and streams
 frames and tone records to the recorder over a DDR byte bus. It is
 programmed over SPI.
 
-![Final layout](runs/final11/layout.png)
+![Final layout](runs/final16/layout.png)
 
-The routed chip of release 1.4 (`runs/final11`, commit c92cfd2): pad ring,
-the four ring buffers in the east with the record buffer between them, the
-state and predicts banks upright beside the tracker, the channelizer in the
-west. Registers are coloured by unit. Release 1.5 keeps this floorplan, and
-its build has no final database yet.
+The routed chip of release 1.5's release build (`runs/final16`, commit
+914f3d9): pad ring, the four ring buffers in the east with the record
+buffer between them, the state and predicts banks upright beside the
+tracker, the channelizer in the west. Registers are coloured by unit.
 
 ## Releases
 
 | Release | Commit | State |
 |---|---|---|
-| 1.5, four faults mended, DROPPED in the RTL (REVISION 0x0000_0300) | RTL and flow of 755cbbd | not signed off: its release build `runs/final13` stopped in the setup ECO at -0.069 ns |
+| 1.5, four faults mended, DROPPED in the RTL (REVISION 0x0000_0300) | layout of 914f3d9 (`runs/final16`) | not signed off: the clock group draws 17.55 mW against the 17.0 mW goal; every other sign-off check and every own check passes |
 | 1.4.1, metal revision 1 (STATUS DROPPED, REVISION 0x0000_0201) | d8dc4ee (build of 5c1f0c4) | signed off: release build `runs/final12` |
 | 1.4, power recovery (BASE 0x02) | ad627df (RTL and flow of c92cfd2) | signed off: release build `runs/final11` |
 | 1.3, ECO readiness; 1.2, 1.1, 1.0 | bdecb22; c6d17a4, e6e0a05, bd28c49 | `doc/release_notes.rst` |
@@ -47,30 +46,30 @@ metal revisions.
 ## Targets and results
 
 Figures of release 1.4.1 are from its release build (`runs/final12`,
-commit 5c1f0c4). Those of release 1.5 come from CI on its RTL and from
-the stages of its release build that ran before it stopped (`runs/final13`, RTL and flow
-of 755cbbd); the others are not yet measured. Both releases hold the same
-locked limits.
+commit 5c1f0c4). Those of release 1.5 are from its release build
+(`runs/final16`, layout of 914f3d9): sign-off of 7764efc on that layout,
+its own checks, and CI on 914f3d9. Both releases hold the same locked
+limits.
 
 | Target (specification) | Limit | Release 1.4.1 | Release 1.5 |
 |---|---|---|---|
-| Throughput, lost samples (sustained workload) | 1000 per kcycle, 0 | 1000, 0 | 1000, 0 (CI) |
-| Setup, both modes, three corners | >= 0, goal +0.19 ns | +0.334 ns | -0.069 ns (func, slow) after the setup ECO, own extraction; sign-off not run |
-| Hold, both modes, three corners | >= 0 | +0.069 ns | +0.039 ns (shift, fast) after the setup ECO, own extraction; sign-off not run |
-| Insertion, skew of unscheduled sinks | <= 3.5 ns, <= 0.6 ns | 3.365, 0.512 ns (slow) | not yet measured |
-| Scheduled groups | within 150 ps | within 112 ps | not yet measured |
-| Power, clock group (workload) | <= 93.8 mW, <= 17.0 mW | 89.44, 16.36 mW | not yet measured |
-| Static IR drop | <= 3% | 0.27% | not yet measured |
-| DRC (with the kit's extra rules), LVS | clean | 0, 26 of 26 | not yet measured |
-| Hold buffers | < 8% of cell area | 2.25% | not yet measured |
-| Die | <= 7,470,000 um2 | 3,084 x 2,420 um | the same floorplan |
-| Bench, gate simulation | every run | 16 of 16, 24 of 24 | 16 of 16 (CI); 12 of 12 runs on the synthesized netlist |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 28 and 19 | 100%; 28 and 19 (CI) |
-| Scan | every flop in a chain | 4 chains, chain 2 at 2,103 cycles | not yet measured |
+| Throughput, lost samples (sustained workload) | 1000 per kcycle, 0 | 1000, 0 | 1000, 0 |
+| Setup, both modes, three corners | >= 0 (release 1.4's goal +0.19 ns) | +0.334 ns | +0.119 ns (func, fast; +0.312 ns at slow) |
+| Hold, both modes, three corners | >= 0 | +0.069 ns | +0.066 ns (both modes, fast) |
+| Insertion, skew of unscheduled sinks | <= 3.5 ns, <= 0.6 ns | 3.365, 0.512 ns (slow) | 3.477, 0.498 ns (slow) |
+| Scheduled groups | within 150 ps | within 112 ps | within 136 ps |
+| Power, clock group (workload) | <= 93.8 mW, <= 17.0 mW | 89.44, 16.36 mW | 90.65 mW, **17.55 mW (missed)** |
+| Static IR drop | <= 3% | 0.27% | 0.30% |
+| DRC (with the kit's extra rules), LVS | clean | 0, 26 of 26 | 0, 26 of 26 |
+| Hold buffers | < 8% of cell area | 2.25% | 2.15% |
+| Die | <= 7,470,000 um2 | 3,084 x 2,420 um | 3,084 x 2,420 um |
+| Bench, gate simulation | every run | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 28 and 19 | 100%; 28 and 19 |
+| Scan | every flop in a chain | 4 chains, chain 2 at 2,103 cycles | 4 chains, chain 2 at 2,135 cycles |
 
 The standard cells of release 1.4.1 number 59,107 (1.8 times the planned
-32,000), with 1,496 spare cells. Release 1.5's count comes with its final
-database.
+32,000), with 1,496 spare cells; release 1.5 has 61,857, with 1,509
+spare cells (`runs/final16/area_by_class.txt`).
 
 ## Status
 
@@ -84,22 +83,32 @@ Closed:
   recorder unit bench and model take the framer's new turn.
 - The documents give ten rules that a reader at the pins needed, and state
   the repaired behaviour (`doc/`).
+- Release 1.5's layout (`runs/final16`): one `make signoff` of 914f3d9
+  from an empty build in a fresh checkout passed every own check; sign-off
+  passed every check but the clock group's power goal (below). The setup
+  ECO stage sizes drivers on the routed wires and holds the skew schedule
+  (1dd1561, b892e6a, 24772ea); `eco-setup-bad` and `eco-settle-bad` fail
+  as they should on their cases.
 - `signoff/pending` holds no row, and no limit is eased. CI (`.ci/run`)
-  passed on e3dde73 in 29 min 30 s with an empty HOME on 4 threads, beside
-  the release build; later commits change only records, documents and this
-  file.
+  passed on 914f3d9 in 15 min 33 s with an empty HOME on 4 threads, beside
+  the release build; later commits change the ECO stage (not run in CI),
+  sign-off's power run name, the scan shift bench, records, documents and
+  this file.
 
 Open:
-- Release 1.5 is not signed off. Its release build (`make signoff
-  RUN=final13 SIGNOFF_FLAGS=--record THREADS=8` of the RTL and flow of
-  755cbbd, from an empty build in a fresh checkout) routed the chip with no
-  router or antenna violation and +1.802 ns of setup at global route. Its
-  six ECO rounds left -0.068 ns at func slow, and the setup ECO stage
-  stopped the build with -0.069 ns on its own wires, on tracker paths
-  (`drop_count`, `p2_frequency_term`, `p2_phase_term`). The latest ordinary
-  sink is at 3.476 ns, 24 ps under the limit. Finishing, own checks on the
-  final database and sign-off have not run (`runs/final13/record.rst`).
-  The cause is not yet found.
+- Release 1.5 is not signed off. Sign-off reads 17.55 mW in the clock group
+  against the 17.0 mW goal that release 1.4 met with 16.36 mW. The ECO's
+  leaf lifts draw 2.80 mW (2,433 cells) against 1.50 mW (1,222) in
+  release 1.4, because round 2 counted its lifts from seven sinks that it
+  sped up in the same round (`runs/final16/record.rst`). The flow of
+  72ff482 counts them from the sinks that the round leaves where they are;
+  its build (`runs/final17`, from the routed database of `runs/final16`)
+  has not finished, and its layout has not been judged. Release 1.5's worst
+  setup, +0.119 ns at func fast, is also under release 1.4's goal of +0.19 ns.
+- The flow's own STA in the ECO rounds and the setup ECO stage drops some
+  SPEF nodes of the ECO's delay nets (over 1,000 `STA-1652` warnings per
+  round), because a delay cell and its net share a name until finishing
+  renames the cells. Sign-off reads the renamed views.
 - The bench cannot tell which of two reads reports a discard in the cycle
   of the first, and reaches a saturated QDROP count only in the writer's
   unit bench. `short_frame` leaves rings 2 and 3 unchecked in its cut pass,
