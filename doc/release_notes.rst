@@ -33,24 +33,27 @@ that fails on release 1.4.1's RTL and passes on release 1.5's:
   gives, and failed after such a reset. They now wait 7 cycles after a
   reset (``tracker_reset_sweep``).
 
-Release 1.5 is not signed off. Its release build (``runs/final16``, one
-``make signoff`` of 914f3d9 from an empty build) passes every own check,
-and sign-off of 7764efc on its layout passes every check but one goal: the
-clock group draws 17.55 mW against the 17.0 mW that release 1.4 set and
-met with 16.36 mW. The whole chip draws 90.65 mW (goal 93.8 mW), setup is
-+0.119 ns at func fast (+0.312 ns at slow) and hold +0.066 ns. The ECO's
-leaf lifts draw 2.80 mW against 1.50 mW in release 1.4, because its second
-round counted its lifts from seven sinks that it sped up in the same round.
-72ff482 counts them from the sinks that a round leaves where they are,
-and its layout is not yet built.
+Release 1.5's release build is ``runs/final17``: ``make signoff`` of
+8ad75a5, with the flow of 72ff482, from the routed database of
+``runs/final16``. Every own check passed, and sign-off passed 29 checks
+(SIGNOFF PASS). The whole chip draws 89.65 mW (goal 93.8 mW) and the clock
+group 16.56 mW (goal 17.0 mW), setup is +0.166 ns (the ``rec_data[1]``
+output at func fast; +0.314 ns for registers at func slow), hold
++0.079 ns, and the static drop 0.31%. The build before it
+(``runs/final16``, 914f3d9) missed the clock group's goal with 17.55 mW:
+the ECO's leaf lifts drew 2.80 mW in 2,433 cells, because its second round
+counted its lifts from seven sinks that it sped up in the same round.
+72ff482 counts them from the sinks that a round leaves where they are, and
+the lifts are now 1,447 cells drawing 1.63 mW.
 
 The flow changed on the way: the setup ECO stage sizes drivers on the
 routed wires, judged by timing, instead of buffering (1dd1561), and holds
 each group of the skew schedule inside its limits by other drives of its
 own buffers (b892e6a, 24772ea). Earlier builds stopped in the setup ECO at
 -0.069 ns (``runs/final13``), at the clock report with the capture group
-2.001 ns before the unscheduled sinks (``runs/final14``), and with the
-session that ran them (``runs/final15``).
+2.001 ns before the unscheduled sinks (``runs/final14``), with the
+session that ran them (``runs/final15``), and at the clock power goal
+(``runs/final16``).
 
 Release 1.4.1
 -------------

@@ -537,6 +537,17 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - 3.86
      - 61,857
      - ``final16/record.rst``
+   * - release build of release 1.5 (``final17``), SIGNOFF PASS
+     - 8ad75a5 (flow of 72ff482), stages before the ECO from ``final16``
+     - GDS, own checks, full ``signoff run``; record run passes
+     - +0.166 (sign-off, output at func fast); +0.314 for registers at slow
+     - 0
+     - +0.079 (sign-off, fast)
+     - 0 (global route)
+     - 0 markers, LVS 26 of 26
+     - 3.86
+     - 60,849
+     - ``final17/record.rst``
 
 The rec_clk figures are the nine DDR recorder outputs, which cannot be judged
 before the clock tree: with ideal clocks the forwarded clock has no latency,

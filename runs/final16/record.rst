@@ -256,5 +256,5 @@ stamps), on 8 threads::
 Its round 1 was the same as here. Its round 2 counted from 3.284 ns,
 leaving out the seven sinks of the leaves that it sized up, and lifted no
 leaf (141 nets rerouted against 2,592). Its round 3 then read the latest
-sink at 3.490 ns and lifted 502 smp_clk and 44 out_clk leaves. Its result
-is not yet known.
+sink at 3.490 ns and lifted 502 smp_clk and 44 out_clk leaves. Its
+result is in ``runs/final17/record.rst``.

@@ -9,10 +9,10 @@ third-order PLLs, records four chosen channels into ring buffers, and streams
 frames and tone records to the recorder over a DDR byte bus. It is
 programmed over SPI.
 
-![Final layout](runs/final16/layout.png)
+![Final layout](runs/final17/layout.png)
 
-The routed chip of release 1.5's release build (`runs/final16`, commit
-914f3d9): pad ring, the four ring buffers in the east with the record
+The routed chip of release 1.5's release build (`runs/final17`, commit
+8ad75a5): pad ring, the four ring buffers in the east with the record
 buffer between them, the state and predicts banks upright beside the
 tracker, the channelizer in the west. Registers are coloured by unit.
 
@@ -20,7 +20,7 @@ tracker, the channelizer in the west. Registers are coloured by unit.
 
 | Release | Commit | State |
 |---|---|---|
-| 1.5, four faults mended, DROPPED in the RTL (REVISION 0x0000_0300) | layout of 914f3d9 (`runs/final16`) | not signed off: the clock group draws 17.55 mW against the 17.0 mW goal; every other sign-off check and every own check passes |
+| 1.5, four faults mended, DROPPED in the RTL (REVISION 0x0000_0300) | layout of 8ad75a5 (`runs/final17`) | SIGNOFF PASS in the release build's record run; the release run of the commit that records it follows |
 | 1.4.1, metal revision 1 (STATUS DROPPED, REVISION 0x0000_0201) | d8dc4ee (build of 5c1f0c4) | signed off: release build `runs/final12` |
 | 1.4, power recovery (BASE 0x02) | ad627df (RTL and flow of c92cfd2) | signed off: release build `runs/final11` |
 | 1.3, ECO readiness; 1.2, 1.1, 1.0 | bdecb22; c6d17a4, e6e0a05, bd28c49 | `doc/release_notes.rst` |
@@ -47,29 +47,29 @@ metal revisions.
 
 Figures of release 1.4.1 are from its release build (`runs/final12`,
 commit 5c1f0c4). Those of release 1.5 are from its release build
-(`runs/final16`, layout of 914f3d9): sign-off of 7764efc on that layout,
-its own checks, and CI on 914f3d9. Both releases hold the same locked
-limits.
+(`runs/final17`, commit 8ad75a5, flow of 72ff482): its sign-off record
+run, its own checks, and CI on 8ad75a5. Both releases hold the same
+locked limits.
 
 | Target (specification) | Limit | Release 1.4.1 | Release 1.5 |
 |---|---|---|---|
 | Throughput, lost samples (sustained workload) | 1000 per kcycle, 0 | 1000, 0 | 1000, 0 |
-| Setup, both modes, three corners | >= 0 (release 1.4's goal +0.19 ns) | +0.334 ns | +0.119 ns (func, fast; +0.312 ns at slow) |
-| Hold, both modes, three corners | >= 0 | +0.069 ns | +0.066 ns (both modes, fast) |
-| Insertion, skew of unscheduled sinks | <= 3.5 ns, <= 0.6 ns | 3.365, 0.512 ns (slow) | 3.477, 0.498 ns (slow) |
-| Scheduled groups | within 150 ps | within 112 ps | within 136 ps |
-| Power, clock group (workload) | <= 93.8 mW, <= 17.0 mW | 89.44, 16.36 mW | 90.65 mW, **17.55 mW (missed)** |
-| Static IR drop | <= 3% | 0.27% | 0.30% |
+| Setup, both modes, three corners | >= 0 (release 1.4's goal +0.19 ns) | +0.334 ns | +0.166 ns (output `rec_data[1]`, func, fast; registers +0.314 ns at slow) |
+| Hold, both modes, three corners | >= 0 | +0.069 ns | +0.079 ns (both modes, fast) |
+| Insertion, skew of unscheduled sinks | <= 3.5 ns, <= 0.6 ns | 3.365, 0.512 ns (slow) | 3.489, 0.510 ns (slow) |
+| Scheduled groups | within 150 ps | within 112 ps | within 149 ps |
+| Power, clock group (workload) | <= 93.8 mW, <= 17.0 mW | 89.44, 16.36 mW | 89.65, 16.56 mW |
+| Static IR drop | <= 3% | 0.27% | 0.31% |
 | DRC (with the kit's extra rules), LVS | clean | 0, 26 of 26 | 0, 26 of 26 |
-| Hold buffers | < 8% of cell area | 2.25% | 2.15% |
+| Hold buffers | < 8% of cell area | 2.25% | 2.13% |
 | Die | <= 7,470,000 um2 | 3,084 x 2,420 um | 3,084 x 2,420 um |
 | Bench, gate simulation | every run | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 28 and 19 | 100%; 28 and 19 |
 | Scan | every flop in a chain | 4 chains, chain 2 at 2,103 cycles | 4 chains, chain 2 at 2,135 cycles |
 
 The standard cells of release 1.4.1 number 59,107 (1.8 times the planned
-32,000), with 1,496 spare cells; release 1.5 has 61,857, with 1,509
-spare cells (`runs/final16/area_by_class.txt`).
+32,000), with 1,496 spare cells; release 1.5 has 60,849, with 1,509
+spare cells (`runs/final17/area_by_class.txt`).
 
 ## Status
 
@@ -83,28 +83,36 @@ Closed:
   recorder unit bench and model take the framer's new turn.
 - The documents give ten rules that a reader at the pins needed, and state
   the repaired behaviour (`doc/`).
-- Release 1.5's layout (`runs/final16`): one `make signoff` of 914f3d9
-  from an empty build in a fresh checkout passed every own check; sign-off
-  passed every check but the clock group's power goal (below). The setup
-  ECO stage sizes drivers on the routed wires and holds the skew schedule
-  (1dd1561, b892e6a, 24772ea); `eco-setup-bad` and `eco-settle-bad` fail
-  as they should on their cases.
+- Release 1.5's layout (`runs/final17`, `make signoff` of 8ad75a5 with
+  the flow of 72ff482, from the routed database of `runs/final16`): every
+  own check passed, and the sign-off record run gave SIGNOFF PASS, 29
+  checks, with the clock group at 16.56 mW against the 17.0 mW goal. The
+  ECO now counts its leaf lifts from the sinks that a round leaves where
+  they are (72ff482); the lifts are 1,447 cells against 2,433 in
+  `runs/final16`, whose 17.55 mW missed the goal. The setup ECO stage
+  sizes drivers on the routed wires and holds the skew schedule (1dd1561,
+  b892e6a, 24772ea); `eco-setup-bad` and `eco-settle-bad` fail as they
+  should on their cases.
 - `signoff/pending` holds no row, and no limit is eased. CI (`.ci/run`)
-  passed on 914f3d9 in 15 min 33 s with an empty HOME on 4 threads, beside
-  the release build; later commits change the ECO stage (not run in CI),
-  sign-off's power run name, the scan shift bench, records, documents and
-  this file.
+  passed on 8ad75a5 in 18 min 32 s with an empty HOME on 4 threads, beside
+  the release build; later commits change records, documents and this
+  file.
 
 Open:
-- Release 1.5 is not signed off. Sign-off reads 17.55 mW in the clock group
-  against the 17.0 mW goal that release 1.4 met with 16.36 mW. The ECO's
-  leaf lifts draw 2.80 mW (2,433 cells) against 1.50 mW (1,222) in
-  release 1.4, because round 2 counted its lifts from seven sinks that it
-  sped up in the same round (`runs/final16/record.rst`). The flow of
-  72ff482 counts them from the sinks that the round leaves where they are;
-  its build (`runs/final17`, from the routed database of `runs/final16`)
-  has not finished, and its layout has not been judged. Release 1.5's worst
-  setup, +0.119 ns at func fast, is also under release 1.4's goal of +0.19 ns.
+- The release run (`signoff run --release`) of the commit that records
+  `runs/final17` has not been run yet, so release 1.5 is not yet signed
+  off as a commit.
+- `runs/final17` was not one uninterrupted command: a session stop ended
+  it in ECO round 3, and the make rule's loop was run again by hand from
+  round 2's database with the same commands before `make signoff` went on
+  (`runs/final17/record.rst`). Its last ECO round (6) still lifted one
+  leaf, so the ECO's own check did not read that round's 4 rerouted nets;
+  the setup ECO stage and sign-off did.
+- Release 1.5's worst setup, +0.166 ns on the `rec_data[1]` output at func
+  fast, is under release 1.4's own goal of +0.19 ns (not a locked limit).
+  The latest unscheduled sink (3.489 of 3.5 ns), the skew (0.510 of
+  0.6 ns) and the banks group (+0.149 ns of 150 ps) are close to their
+  limits.
 - The flow's own STA in the ECO rounds and the setup ECO stage drops some
   SPEF nodes of the ECO's delay nets (over 1,000 `STA-1652` warnings per
   round), because a delay cell and its net share a name until finishing
