@@ -45,6 +45,8 @@ the ECO's leaf lifts drew 2.80 mW in 2,433 cells, because its second round
 counted its lifts from seven sinks that it sped up in the same round.
 72ff482 counts them from the sinks that a round leaves where they are, and
 the lifts are now 1,447 cells drawing 1.63 mW.
+The release run of ef00613 passed 30 checks, and release 1.5 is signed
+off as ef00613.
 
 The flow changed on the way: the setup ECO stage sizes drivers on the
 routed wires, judged by timing, instead of buffering (1dd1561), and holds

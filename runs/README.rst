@@ -539,7 +539,7 @@ specification's uncertainty. Before the clock tree the clocks are ideal.
      - ``final16/record.rst``
    * - release build of release 1.5 (``final17``), SIGNOFF PASS
      - 8ad75a5 (flow of 72ff482), stages before the ECO from ``final16``
-     - GDS, own checks, full ``signoff run``; record run passes
+     - GDS, own checks, full ``signoff run``; signed off, release run of ef00613
      - +0.166 (sign-off, output at func fast); +0.314 for registers at slow
      - 0
      - +0.079 (sign-off, fast)

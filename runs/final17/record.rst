@@ -209,3 +209,25 @@ were not run.
 The worst setup of sign-off, +0.166 ns, is an output path at the fast
 corner, and it is under the +0.19 ns goal that release 1.4 set for
 itself; that goal is not a locked limit.
+
+Release run
+-----------
+
+With the figures committed (ef00613, which changes none of the flow's
+inputs), the configuration was run with ``--release`` in the same
+checkout, moved to that commit, and the same build, from 01:05 to 01:36::
+
+   signoff run signoff/donegal_rsr.toml --release --out build/signoff/release
+
+::
+
+   PASS  drc          3 of 3 items passed, 1342 s
+   PASS  lvs          26 of 26 items passed, 1846 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS donegal_rsr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+**Release 1.5 is signed off as commit ef00613** (RTL of release 1.5,
+flow of 72ff482, REVISION 0x0000_0300). CI (``.ci/run``) passed on
+ef00613 in a fresh clone with an empty HOME on 4 threads, beside the
+release run, in 1,292 s.

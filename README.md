@@ -20,7 +20,7 @@ tracker, the channelizer in the west. Registers are coloured by unit.
 
 | Release | Commit | State |
 |---|---|---|
-| 1.5, four faults mended, DROPPED in the RTL (REVISION 0x0000_0300) | layout of 8ad75a5 (`runs/final17`) | SIGNOFF PASS in the release build's record run; the release run of the commit that records it follows |
+| 1.5, four faults mended, DROPPED in the RTL (REVISION 0x0000_0300) | ef00613 (build of 8ad75a5, flow of 72ff482) | signed off: release build `runs/final17` |
 | 1.4.1, metal revision 1 (STATUS DROPPED, REVISION 0x0000_0201) | d8dc4ee (build of 5c1f0c4) | signed off: release build `runs/final12` |
 | 1.4, power recovery (BASE 0x02) | ad627df (RTL and flow of c92cfd2) | signed off: release build `runs/final11` |
 | 1.3, ECO readiness; 1.2, 1.1, 1.0 | bdecb22; c6d17a4, e6e0a05, bd28c49 | `doc/release_notes.rst` |
@@ -48,8 +48,8 @@ metal revisions.
 Figures of release 1.4.1 are from its release build (`runs/final12`,
 commit 5c1f0c4). Those of release 1.5 are from its release build
 (`runs/final17`, commit 8ad75a5, flow of 72ff482): its sign-off record
-run, its own checks, and CI on 8ad75a5. Both releases hold the same
-locked limits.
+run, its own checks, the release run of ef00613, and CI on ef00613. Both
+releases hold the same locked limits.
 
 | Target (specification) | Limit | Release 1.4.1 | Release 1.5 |
 |---|---|---|---|
@@ -74,8 +74,10 @@ spare cells (`runs/final17/area_by_class.txt`).
 ## Status
 
 Closed:
-- Release 1.4, signed off as ad627df (`runs/final11/record.rst`), and
-  release 1.4.1, signed off as d8dc4ee (`runs/final12/record.rst`).
+- Release 1.5, signed off as ef00613 (`runs/final17/record.rst`): the
+  release run passed 30 checks, `record` 20 of 20. Release 1.4, signed
+  off as ad627df (`runs/final11/record.rst`), and release 1.4.1, signed
+  off as d8dc4ee (`runs/final12/record.rst`).
 - The four faults of release 1.4.1 in the RTL of release 1.5, each with a
   case of the top-level bench that fails on release 1.4.1's RTL (587a55d)
   and passes now: `first_marker`, `short_frame`, `record_pause` and
@@ -94,14 +96,11 @@ Closed:
   b892e6a, 24772ea); `eco-setup-bad` and `eco-settle-bad` fail as they
   should on their cases.
 - `signoff/pending` holds no row, and no limit is eased. CI (`.ci/run`)
-  passed on 8ad75a5 in 18 min 32 s with an empty HOME on 4 threads, beside
-  the release build; later commits change records, documents and this
-  file.
+  passed on ef00613 in 21 min 32 s with an empty HOME on 4 threads, beside
+  the release run; the later commit changes only records, the
+  release notes and this file.
 
 Open:
-- The release run (`signoff run --release`) of the commit that records
-  `runs/final17` has not been run yet, so release 1.5 is not yet signed
-  off as a commit.
 - `runs/final17` was not one uninterrupted command: a session stop ended
   it in ECO round 3, and the make rule's loop was run again by hand from
   round 2's database with the same commands before `make signoff` went on
