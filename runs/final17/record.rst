@@ -16,12 +16,25 @@ The first command, at 19:33 on 29 December, was::
 
 The session stop ended it at 20:36 in the detailed route of ECO round 3,
 with ``round1.odb`` and ``round2.odb`` written. In the next session the
-make rule's loop was run by hand from round 3, with round 2's database as
-input and the same commands, environment and thread count, and its last
-round's database was copied to ``7_eco.odb`` as the rule does. Round 3
-made the same decisions as in the stopped run (490 of 546 leaves lifted,
-942 nets rerouted). Then, from 22:52, the command above ran again; every
-stamp matched its inputs, so it went on from the setup ECO.
+make rule's loop was run again outside make from round 3, with round 2's
+database as input and the rule's commands, environment and thread count,
+and its last round's database was copied to ``7_eco.odb`` as the rule
+does::
+
+   export FLOW_BUILD=build/flow THREADS=8
+   input=build/flow/eco/round2.odb
+   for round in 3 4 5 6; do
+     ECO_IN=$input ECO_OUT=build/flow/eco/round$round.odb \
+       openroad -exit -no_init -threads 8 -log build/flow/logs/7_eco_$round.log flow/eco.tcl || exit 1
+     input=build/flow/eco/round$round.odb
+     if grep -q 'the routed database stands' build/flow/logs/7_eco_$round.log; then break; fi
+     if [ $round = 6 ]; then echo "ECO: round 6 still repaired, its reroute is not checked"; fi
+   done
+   cp $input build/flow/7_eco.odb
+
+Round 3 made the same decisions as in the stopped run (490 of 546 leaves
+lifted, 942 nets rerouted). Then, from 22:52, the command above ran
+again; every stamp matched its inputs, so it went on from the setup ECO.
 
 Stages
 ------
@@ -40,7 +53,7 @@ Stages
      - in the first command
    * - ECO rounds 3 to 6
      - 22:51
-     - by hand from round 2's database; round 6 still repaired one leaf
+     - outside make, from round 2's database; round 6 still repaired one leaf
    * - Setup ECO
      - 22:58
      - +0.0982 ns (func, slow) and +0.0498 ns of hold (fast) on its new wires

@@ -102,9 +102,10 @@ Closed:
 
 Open:
 - `runs/final17` was not one uninterrupted command: a session stop ended
-  it in ECO round 3, and the make rule's loop was run again by hand from
-  round 2's database with the same commands before `make signoff` went on
-  (`runs/final17/record.rst`). Its last ECO round (6) still lifted one
+  it in ECO round 3, and the make rule's loop was run again outside make
+  from round 2's database with the rule's commands before `make signoff`
+  went on (`runs/final17/record.rst`). No uninterrupted `make` of these
+  inputs has been run since. Its last ECO round (6) still lifted one
   leaf, so the ECO's own check did not read that round's 4 rerouted nets;
   the setup ECO stage and sign-off did.
 - Release 1.5's worst setup, +0.166 ns on the `rec_data[1]` output at func
