@@ -13,7 +13,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH_SCRIPTS := $(sort $(wildcard flow/synth*.tcl))
 CONSTRAINTS := $(sort $(wildcard flow/constraints/*))
 
-.PHONY: synth floorplan pdn place pictures record check-floorplan check-floorplan-bad unit unit-survivor13-bad ci signoff signoff-release FORCE
+.PHONY: synth floorplan pdn place pictures record check-floorplan check-floorplan-bad unit unit-survivor13-bad bench-commit-reset-bad ci signoff signoff-release FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -129,10 +129,17 @@ unit-survivor13-bad:
 	@grep -m 1 -E '^  start [0-9]+ frequency rtl' $(SURVIVOR13).log
 	@echo "PASS the update bench fails on frequency_operand bit 3 stuck at 0"
 
+# The chip reset and the datapath reset clear the commit time. reset_alone
+# reads it after each reset and arms a commit at the time left at zero, and
+# must fail on a copy of the RTL whose reset leaves COMMIT_SECONDS as it was.
+bench-commit-reset-bad:
+	sh scripts/bench_bad.sh commit_seconds_kept tests/cases/commit_reset/commit_seconds_kept.patch \
+	  "+test=reset_alone +then=dropped_resets" "COMMIT_SECONDS after rst_n"
+
 # CI
 # The bench, coverage, mutants and the flow through placement, with the
 # constraints held to the locked limits on the placed database.
-ci: unit place check-floorplan check-floorplan-bad xprop-rtl xprop-bad formal-queue formal-gates formal-gates-bad formal-writer-gates formal-tracker-gates-bad eco-ready
+ci: unit bench-commit-reset-bad place check-floorplan check-floorplan-bad xprop-rtl xprop-bad formal-queue formal-gates formal-gates-bad formal-writer-gates formal-tracker-gates-bad eco-ready
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb --out build/signoff/early
 

@@ -1021,7 +1021,7 @@ that run ends in.
    * - ``workload``, then ``record_pause``
      - one sample a cycle and no loss with ``rec_ready`` high, blocks and records against the model, then recorder pauses with eight tones at the shortest interval
    * - ``reset_alone``, then ``dropped_resets``
-     - each reset alone in mid-traffic with REVISION read after each, and a write that overlaps ``rst_n``, then DROPPED across every reset
+     - each reset alone in mid-traffic with REVISION read after each, the commit registers after the chip and datapath resets, and a write that overlaps ``rst_n``, then DROPPED across every reset
    * - ``reset_random``, seeds 3 and 8
      - resets of every kind at random times from a random start state, after a spell in test mode
    * - ``stall``, then ``dropped``
@@ -1082,6 +1082,16 @@ The sweeps apply each reset at its minimum length: ``rst_n`` low for 20 ns,
 - ``tracker_reset_sweep`` lowers ``rst_n`` for 20 ns at five phases of
   ``smp_clk`` while eight tones keep both state banks busy. No assertion may
   fail.
+- ``reset_alone`` arms a commit for time {0xFFFF_FFFF, 0xFFFF_FFFF}, which
+  no frame reaches, before the chip reset and again before the datapath
+  reset. After each reset COMMIT_SECONDS, COMMIT_SAMPLE and COMMIT_CONTROL
+  must read zero, and a commit of tone 0 armed with the time left at zero
+  must clear ARMED within ten COMMIT_CONTROL reads and switch tone 0 to
+  predicts set 1. The case
+  enables no tone, so these commits change no record. ``make
+  bench-commit-reset-bad`` (part of ``make ci``) runs the bench on a copy of
+  the RTL whose reset leaves COMMIT_SECONDS as it was, and passes only when
+  the run fails on COMMIT_SECONDS after ``rst_n``.
 
 ``tests/formal/queue_overwrite`` proves on the tracker that a write into a
 queue entry without an accepted push never reaches a sample that is still

@@ -20,6 +20,10 @@ module rsr_tb;
 
   // TRACKER REGISTERS
   localparam logic [14:0] TONE_CONFIG = 15'h0100;
+  localparam logic [14:0] COMMIT_SECONDS = 15'h0120;
+  localparam logic [14:0] COMMIT_SAMPLE = 15'h0121;
+  localparam logic [14:0] COMMIT_CONTROL = 15'h0122;
+  localparam logic [14:0] TRACKER_STATUS = 15'h0123;
   localparam logic [14:0] TRACKER_ERRORS = 15'h0124;
   localparam logic [14:0] TRACKER_DROPS = 15'h0125;
   localparam logic [14:0] TRACKER_LOST = 15'h0126;
@@ -541,6 +545,39 @@ module rsr_tb;
     end
   endtask
 
+  // COMMIT AT EACH RESET
+  // The case enables no tone, so these commits change no record. A commit is
+  // armed for a time that no frame reaches before the reset. After it the
+  // commit registers read zero, and a commit armed with the time left at
+  // zero fires at the next frame start, since every frame time is at least
+  // {0, 0}, and has taken effect before ten COMMIT_CONTROL reads are over.
+  task automatic arm_late_commit(input string what);
+    spi.write(COMMIT_SECONDS, 32'hFFFF_FFFF);
+    spi.write(COMMIT_SAMPLE, 32'hFFFF_FFFF);
+    spi.write(COMMIT_CONTROL, 32'h0000_0080);
+    expect_read(COMMIT_SECONDS, 32'hFFFF_FFFF, 32'hFFFF_FFFF, {"COMMIT_SECONDS before ", what});
+    expect_read(COMMIT_SAMPLE, 32'hFFFF_FFFF, 32'hFFFF_FFFF, {"COMMIT_SAMPLE before ", what});
+    expect_read(COMMIT_CONTROL, 32'h0000_0180, 32'h0000_03FF, {"COMMIT_CONTROL armed before ", what});
+  endtask
+
+  task automatic expect_commit_reset(input string what);
+    logic [31:0] control;
+    expect_read(COMMIT_SECONDS, 32'h0, 32'hFFFF_FFFF, {"COMMIT_SECONDS after ", what});
+    expect_read(COMMIT_SAMPLE, 32'h0, 32'hFFFF_FFFF, {"COMMIT_SAMPLE after ", what});
+    expect_read(COMMIT_CONTROL, 32'h0, 32'h0000_03FF, {"COMMIT_CONTROL after ", what});
+    spi.write(COMMIT_CONTROL, 32'h0000_0001);
+    repeat (10) begin
+      read_value(COMMIT_CONTROL, control);
+      if (!control[8]) begin
+        break;
+      end
+    end
+    if (control[8]) begin
+      fail({"a commit at time zero is still armed after ", what});
+    end
+    expect_read(TRACKER_STATUS, 32'h0000_0001, 32'h0000_FFFF, {"tone 0 on predicts set 1 after the commit after ", what});
+  endtask
+
   // EACH RESET ALONE
   task automatic run_reset_alone();
     bring_up();
@@ -548,6 +585,7 @@ module rsr_tb;
     wait_frame(400);
 
     // Chip reset
+    arm_late_commit("rst_n");
     chip_reset(20.0);
     #(50ns);
     expect_read(SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after rst_n");
@@ -556,16 +594,19 @@ module rsr_tb;
     digitizer.restart(16);
     restart_quasar();
     recorder.records_closed = 1'b0;
+    expect_commit_reset("rst_n");
     wait_frame(400);
     check_resumed("the chip reset");
 
     // Datapath soft reset
     spi.write(SCRATCH, 32'h1234_5678);
+    arm_late_commit("the datapath reset");
     datapath_reset();
     expect_read(QDROP, 32'h0, 32'hFFFF, "QDROP0 after the datapath reset");
     expect_read(QCFG + 15'd1, setup[QCFG_FIRST + 1], 32'hFFFF_FFFF, "QCFG1 after the datapath reset");
     expect_read(TONE_CONFIG, 32'h0, 32'h1, "tone 0 after the datapath reset");
     expect_read(REVISION, REVISION_VALUE, 32'hFFFF_FFFF, "REVISION after the datapath reset");
+    expect_commit_reset("the datapath reset");
     wait_frame(400);
     check_resumed("the datapath reset");
 
@@ -1592,9 +1633,6 @@ module rsr_tb;
   // assertions must hold through each reset. At phase 0 both edges of rst_n
   // meet smp_clk edges, which gives the shortest datapath reset. The dump
   // interval is the longest, so no record is due before the next reset.
-  localparam logic [14:0] COMMIT_CONTROL = 15'h0122;
-  localparam logic [14:0] TRACKER_STATUS = 15'h0123;
-
   task automatic busy_tracker();
     logic [31:0] control;
     for (int n = 0; n < 8; n++) begin

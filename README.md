@@ -83,6 +83,12 @@ Closed:
   and passes now: `first_marker`, `short_frame`, `record_pause` and
   `tracker_reset_sweep`. The gate proofs carry the changed units, and the
   recorder unit bench and model take the framer's new turn.
+- The bench's `reset_alone` run arms a commit for a time that no frame
+  reaches, then reads COMMIT_SECONDS, COMMIT_SAMPLE and COMMIT_CONTROL as
+  zero after the chip reset and after the datapath soft reset, and arms a
+  commit at the time left at zero that must take effect. `make
+  bench-commit-reset-bad` (in `make ci`) shows that the run fails on the RTL
+  with the reset of COMMIT_SECONDS taken out.
 - The documents give ten rules that a reader at the pins needed, and state
   the repaired behaviour (`doc/`).
 - Release 1.5's layout (`runs/final17`, `make signoff` of 8ad75a5 with
@@ -101,6 +107,10 @@ Closed:
   release notes and this file.
 
 Open:
+- The sign-off bench, coverage and mutant checks ran with the new
+  `reset_alone` checks on the RTL only. The gate simulation on the
+  synthesised and final netlists, and the release run of ef00613, used the
+  bench before them; no netlist of release 1.5 has run the new checks.
 - `runs/final17` was not one uninterrupted command: a session stop ended
   it in ECO round 3, and the make rule's loop was run again outside make
   from round 2's database with the rule's commands before `make signoff`
