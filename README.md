@@ -103,8 +103,9 @@ Closed:
   should on their cases.
 - `signoff/pending` holds no row, and no limit is eased. CI (`.ci/run`)
   passed on ef00613 in 21 min 32 s with an empty HOME on 4 threads, beside
-  the release run; the later commit changes only records, the
-  release notes and this file.
+  the release run, and on c124cfd (the `reset_alone` commit checks) in
+  27 min 25 s alone, of which `make bench-commit-reset-bad` took 76 s; the
+  later commit changes only this file.
 
 Open:
 - The sign-off bench, coverage and mutant checks ran with the new
